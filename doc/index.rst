@@ -1,0 +1,7 @@
+=============
+Tapaculo-RF
+=============
+
+* `Tapaculo-RF design plan <plan.rst>`_: the specification, with floorplan, clocking and budgets
+* `Operand store interface <interface.rst>`_: ports, registers and behaviour at the ports
+* `Design review <design_review.rst>`_: failing cases found in the plan and their fixes

@@ -1,0 +1,638 @@
+=========================
+Tapaculo-RF design plan
+=========================
+
+Tapaculo-RF is the register and shared-memory operand store of one accelerator compute core, built in ASAP7 for
+1.0 GHz. It holds 64 KB as 8,192 words of 64 bits in 32 SRAMs of 256 x 64 bits (``fakeram_256x64``), grouped as 16
+banks of 512 words in four identical bank partitions. It accepts one 16-lane request per cycle and returns 16 x 64
+bits with the request's tag. The top level holds the request pipeline, two descriptor SRAMs of 64 x 28 bits
+(``fakeram7_64x28``) for 128 warps, the response merge, a control port on its own clock and the tensor engine's
+pass-through bus. The ports, the registers and all behaviour seen at them are specified in *Operand store
+interface*.
+
+Status
+======
+
+The RTL is not frozen. RTL freeze, which also fixes the partition outline, will be declared in this section.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module
+     - ``operand_store``
+   * - partition module
+     - ``bank_partition``, placed as ``u_partition0`` (NW), ``u_partition1`` (NE), ``u_partition2`` (SW) and
+       ``u_partition3`` (SE)
+   * - constants
+     - ``operand_store_pkg`` (``LANES`` 16, ``WORD_BITS`` 64, ``OFFSET_BITS`` 13, ``WARP_BITS`` 7, ``TAG_BITS`` 8,
+       ``QUEUE_DEPTH`` 2)
+   * - SRAM wrappers
+     - ``bank_sram`` (``fakeram_256x64``), ``descriptor_sram`` (``fakeram7_64x28``)
+   * - cell wrappers
+     - ``clock_gate`` (``ICGx2_ASAP7_75t_L``), ``sync_cell`` (two flops)
+   * - clocks
+     - ``core_clk`` (1.0 ns), ``cfg_clk`` (8.0 ns, asynchronous to ``core_clk``)
+   * - resets
+     - ``core_rst_n``, ``cfg_rst_n``, active low, asserted asynchronously at the ports
+   * - modes
+     - ``func``, and ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` = 1)
+
+``QUEUE_DEPTH`` is the request-queue depth of a partition. It may be 1 or 2 and is planned at 2. The partition
+takes it as its parameter ``QUEUE_DEPTH_P``.
+
+Address map
+===========
+
+A physical word address has 13 bits, the row (``phys[12:4]``) and the unswizzled bank (``phys[3:0]``). A row is 16
+words, one in each bank. ``SPLIT`` divides the rows into a register region, rows 0 to 32 x ``SPLIT`` - 1, and a
+shared region above it, in steps of 4 KB (32 rows). The window and region checks and the swizzle are defined in
+*Operand store interface*, section Addressing. The swizzled bank and the row select the storage as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - selects
+   * - ``bank[3:2]``
+     - partition
+   * - ``bank[1:0]``
+     - bank inside the partition
+   * - ``row[8]``
+     - one of the bank's two SRAMs
+   * - ``row[7:0]``
+     - SRAM address
+
+Warps 0 to 63 have their descriptors in descriptor SRAM 0 and warps 64 to 127 in SRAM 1, at address ``warp[5:0]``,
+so each request reads one SRAM. A flop for each warp marks its descriptor as loaded.
+
+Pipeline
+========
+
+E0 is the rising edge of ``core_clk`` at which ``req_valid`` and ``req_ready`` are both high. The table gives the
+edges of a request that meets no bank conflict and no hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - edge
+     - loaded
+     - action
+   * - E0
+     - input register (IN)
+     - request accepted at the west end of the arm
+   * - E1
+     - stage S1
+     - request fields, descriptor SRAM read with the warp, loaded flag and ``SPLIT`` sampled
+   * - E2
+     - dispatch register (D)
+     - address-stage results: lane masks per partition, bank and row per lane, error status set
+   * - E3
+     - partition service register or queue
+     - one-cycle crossing along the arm, tag pushed into the tag FIFO
+   * - E4
+     - SRAM inputs
+     - first issue: per-bank grant, SRAM read or write, output FIFO entry reserved
+   * - E5
+     - output FIFO
+     - read data through the read crossbar, entry complete
+   * - E6
+     - response register
+     - all four FIFO heads complete, OR of the heads and tag FIFO head loaded, heads popped
+   * - E7
+     -
+     - response sampled by the requester
+
+The conflict-free read latency is therefore 7 cycles, against the specification's limit of 10. If the path from the
+arbiter to the SRAM inputs does not close, one register stage in front of the SRAMs is allowed, which makes it 8
+cycles and needs one more output FIFO entry. The replay loop (pending mask to grants to next pending mask) closes in
+one cycle and is never pipelined.
+
+The hold is the OR of the four partitions' registered ``req_stall`` flags. While it is high no top stage (IN, S1, D)
+advances, ``req_ready`` is low and no partition sees ``req_valid``. A descriptor write by the control port holds IN
+alone for one cycle, in which S1 receives a bubble and ``req_ready`` is low.
+
+Units
+=====
+
+Request input and descriptor stage
+----------------------------------
+
+The input register, the descriptor SRAMs, the address stage, the dispatch register, the response register and the
+tag FIFO sit at the west end of the horizontal arm, next to the request and response pins. At E1 the request reads
+the descriptor SRAM of its half of the warps and samples the warp's loaded flag and ``SPLIT``. The SRAM output is
+valid only in the cycle after the read, and a control write changes it. The address stage therefore uses the SRAM
+output in that cycle and, while S1 is held, a 28-bit holding register loaded in that cycle. A held request never
+reads the SRAM a second time, so each request uses the values of its single E1 read.
+
+A descriptor write takes the SRAM for one core cycle. The input register holds in that cycle and ``req_ready`` is
+low, so the request waiting in IN reads one cycle later.
+
+Address stage
+-------------
+
+For each lane the address stage checks the offset against the warp's window, adds the register base or the shared
+region start and window base with all carries kept, checks the full sum against its region, applies the warp's
+swizzle and splits the result into partition, local bank and row. A lane is served when it is masked in, the warp is
+loaded and both checks pass. A masked-in lane that is not served is an error lane, which is not accessed and reads
+zero. The first request with an error lane sets the sticky error status at E2. The dispatch register holds four lane
+masks of 16 bits (one for each partition), 16 local banks, 16 rows, the write data and the write flag.
+
+Flow control
+------------
+
+``req_ready`` is ``run & ~reset & ~hold & ~descriptor_write``, where ``run`` is a registered flag that core reset
+clears and the first edge after the synchronized reset ends sets. A partition registers ``req_stall`` when its
+queue will be full after the current edge. Each partition sees ``req_valid`` as the dispatch valid and not the hold,
+so a hold stops all four partitions together and no partition takes a request twice or alone. The stall OR and the
+merge AND sit at the crossing of the arms, within about 50 um of the four partitions' flow-control pins, because
+each is a one-cycle round trip from partition flops to partition flops (see Partition port budgets).
+
+Bank partition
+--------------
+
+A partition holds a service register S, a request queue Q of ``QUEUE_DEPTH`` entries in order, four bank arbiters,
+a write crossbar (16 lanes to 4 banks), a read crossbar (4 banks to 16 lanes), 8 SRAMs as four banks of two, and an
+output FIFO of ``FIFO_DEPTH`` entries. S holds a valid flag, the pending lane mask, each lane's bank, row and write
+data, the write flag and a reserved flag. A FIFO entry holds 16 x 64 bits of data, a valid bit for each lane and a
+complete flag. ``fifo_count``, the number of reserved entries, is registered.
+
+At every edge the partition does the following, deciding from registered state only:
+
+#. It issues when S is valid and either S has reserved its entry or ``fifo_count < FIFO_DEPTH``.
+#. On issue, each bank takes the pending lanes that address it, makes the lowest of them the leader and grants every
+   one on the leader's row. The SRAM that the leader's ``row[8]`` selects is read, or written with the data of the
+   highest granted lane. Granted lanes leave the pending mask. A request with no pending lane in this partition
+   still issues once. The first issue of a request reserves the entry at the FIFO tail.
+#. The request is done when nothing is left pending after the issue. A free S (empty or done) takes the queue head,
+   or else the incoming request, or else becomes empty. An incoming request that does not enter S is pushed into Q.
+#. ``req_stall`` is loaded with whether Q holds ``QUEUE_DEPTH`` entries after the edge.
+#. Read lanes granted at edge g are written into their entry at g + 1 through the read crossbar, which sets their
+   valid bits. The entry becomes complete at g + 1 after its last issue edge g, also for writes and for requests
+   with no lane here.
+#. ``rsp_valid`` is the head's complete flag. ``rsp_rdata`` is the head's data with every lane whose valid bit is 0
+   forced to zero. An edge with ``rsp_pop`` frees the head.
+
+A request whose busiest bank in a partition has k distinct rows occupies that partition's S for k cycles (k is at
+least 1). The pending mask, the grants and the next pending mask form the replay loop, which closes in one cycle.
+
+The SRAM wrappers are simulated with the project's own models of the two macros (a write replaces the word, read
+data follows one cycle after a read), because the kit's models OR writes into the old word or are empty.
+
+Merge and tag FIFO
+------------------
+
+``rsp_pop`` is the AND of the four ``rsp_valid`` flags and goes to all four partitions. At an edge with
+``rsp_pop`` the response register loads ``rsp_valid`` = 1, the OR of the four heads and the tag FIFO head.
+Otherwise it loads ``rsp_valid`` = 0 and the data and tag hold. The tag FIFO has 8 entries, is pushed at dispatch
+and is popped by the merge. The response port has no ready.
+
+Control port
+------------
+
+The control port is a four-phase request and acknowledge port on ``cfg_clk`` with an 8-bit address and 32-bit data.
+``SPLIT``, the error status, the loaded flags and the descriptors live in the core domain. The cfg side holds the
+address, write flag and write data in registers without reset and raises a request level (``xreq``). The core side
+sees it through ``sync_cell``, performs the access, loads its read-data register and raises an acknowledge level
+(``xack``), which the cfg side sees through ``sync_cell`` before it loads ``cfg_rdata`` and raises ``cfg_ack``.
+Both levels return to 0 before the next access, so the reset state of either side is idle. The core's read-data
+register has no reset and loads only when an access is performed. Each synchronized reset is also synchronized into
+the other domain. The rules for an access that meets a reset are in *Operand store interface*, section Resets.
+
+Pass-through
+------------
+
+The 256-bit result bus with its valid and 8-bit tag crosses south to north through two stations of top-level flops
+at the crossing of the arms. The stations have no reset, their valid flops are not clock-gated, and their data and
+tag flops load only with a valid transfer. The delay is two cycles through any reset.
+
+Resets
+------
+
+Each reset port passes through a ``sync_cell`` in its own domain, and all logic but the pass-through stations uses
+the synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The partitions get
+the top's synchronized core reset. SRAM contents are not reset. The effects of each reset and the minimum lengths
+are specified in *Operand store interface*, section Resets.
+
+Scan and clock gating
+---------------------
+
+The design has full scan in 40 chains with no chain mixing clocks. Top chains are 0 to 7, of which chain 7 holds
+the ``cfg_clk`` flops (under 100) and is exempt from balance. Partition p has chains 8 + 8p to 15 + 8p. The other
+seven top chains, and the eight of each partition, lie within 10% of their own mean length. The RTL ties
+``scan_out`` low and the chains are stitched in the layout. Pipeline registers, queue entries and FIFO entries are
+clock-gated by their load enables through ``clock_gate``, whose test enable is ``scan_en``. The pass-through valid
+flops are not gated.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - quantity
+     - planned
+     - limit or basis
+     - margin
+   * - conflict-free read latency
+     - 7 cycles
+     - at most 10 cycles
+     - 3 cycles
+   * - throughput without bank conflicts
+     - 1,024 bits per cycle
+     - one access per cycle
+     -
+   * - request queue
+     - 2 entries
+     - 1 or 2
+     -
+   * - output FIFO
+     - 4 entries
+     - ``QUEUE_DEPTH`` + 2
+     -
+   * - tag FIFO
+     - 8 entries
+     - at most 7 in use
+     - 1 entry
+   * - partition outline
+     - 182.5 x 100 um
+     - 54% utilization
+     - recomputed at synthesis
+   * - arm height
+     - 90 um
+     - about 2,430 wires at 27.2 per um
+     - about 20 wires
+   * - die
+     - 377 x 290 um
+     - 1.3 : 1
+     -
+   * - west pin field
+     - 67 um
+     - within the 90 um arm
+     - 23 um
+   * - core clock insertion
+     - 450 ps
+     - at most 600 ps
+     - 150 ps
+   * - static IR drop
+     - 1.0% partition, 1.5% top
+     - 2.5% per rail
+     -
+
+Latency and throughput
+----------------------
+
+The pipeline table gives 7 cycles from E0 to E7, 3 cycles inside the limit of 10, and 8 cycles with a register stage
+in front of the SRAMs. One access of 16 x 64 = 1,024 bits per cycle at 1.0 GHz is 1,024 Gb/s, or 128 GB/s. Each
+further row in a bank costs that partition one cycle. At ``QUEUE_DEPTH`` = 2 one such cycle is absorbed by the queue
+without lowering ``req_ready``, and further ones stall the port. At ``QUEUE_DEPTH`` = 1 every replay cycle stalls
+it. Conflict-free traffic stalls at neither depth.
+
+Queue and FIFO depths
+---------------------
+
+An output FIFO entry is counted from its first issue edge (E4) to the merge's pop edge (E6). In conflict-free
+traffic two entries are counted before every edge, so the next issue needs a third. A partition in replay holds back
+the merge while the others go on, and before its registered stall holds the port the others can run ahead of it by
+``QUEUE_DEPTH`` - 1 requests, which need as many entries more. The depth is therefore 3 + (``QUEUE_DEPTH`` - 1) =
+``QUEUE_DEPTH`` + 2, which is 4 at the planned depth. A register stage in front of the SRAMs keeps every entry
+counted one cycle longer and adds one entry. Three entries are the least for conflict-free traffic at full rate,
+and the fourth keeps the other partitions issuing while one replays.
+
+Between dispatch and merge a partition holds at most ``QUEUE_DEPTH`` requests in its queue, one in S and
+``FIFO_DEPTH`` in its FIFO, counting S's entry once. That is at most 2 + 1 + 4 = 7 requests, or 8 with a register
+stage, so the tag FIFO of 8 entries never fills.
+
+Floorplan
+=========
+
+The die is a rectangle of 1.3 : 1. A horizontal arm runs west to east through the middle, and a vertical plain
+channel of 12 um runs south to north through the centre, so the four partitions sit 2 x 2 around a cross. The
+partition master is placed R0 at NW, MY at NE, MX at SW and R180 at SE. Every partition's pins face the horizontal
+arm, and a bit's pins on NW and SW, and on NE and SE, face each other across it. The flow-control pins
+(``req_valid``, ``req_stall``, ``rsp_valid``, ``rsp_pop``) sit at the end of the pin edge nearest the die centre.
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - region
+     - size
+     - contents
+   * - partition
+     - 182.5 x 100 um, 54% utilization
+     - 8 SRAMs in four bank pairs along the outer long edge, the pins of each pair facing a shared channel; queue,
+       arbiters, crossbars and FIFO between them and the pin edge
+   * - horizontal arm
+     - 377 x 90 um
+     - west end: input register, descriptor SRAMs, address stage, dispatch register, response register, tag FIFO;
+       centre: pass-through stations, stall OR and merge AND; east end: control port and synchronizers
+   * - vertical channels
+     - 12 um wide
+     - pass-through wires and their repeaters
+   * - die
+     - 377 x 290 um
+     -
+
+Partition outline
+-----------------
+
+This is the first estimate, and it will be replaced by the count of the first synthesis. The outline holds 54% of
+its SRAM and cell area. The eight SRAMs take 8 x 16.72 x 42.0 = 5,618 um². An outline of 182.5 x 100 um = 18,250 um²
+holds 0.54 x 18,250 = 9,855 um² of instances, which leaves 4,237 um² for cells, a mean of 0.163 um² for each of the
+planned 26,000 cells. About 7,800 of them are flops (S 1,219 bits, two queue entries of 1,217 bits, four FIFO
+entries of 1,041 bits), which as scan flops (``SDFHx1``, 0.36 um²) take about 2,850 um². The remaining 1,390 um²
+for about 18,200 gates is a mean of 0.076 um², so the estimate is tight for the logic, and the first synthesis
+decides.
+Along the 182.5 um outer edge the SRAMs take 8 x 16.72 = 134 um, which leaves about 12 um for the pin channel of
+each pair, and 42 um of the 100 um height. On the pin edge about 2,270 partition pins on M3 and M5 (about 45 free
+tracks per um) take about 50 um.
+
+Arm height
+----------
+
+The busiest cut of the arm lies just east of the dispatch register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - wires across the cut
+     - count
+   * - dispatched request going east (16 x 64 data, 16 x 9 rows, 16 x 2 banks, 4 x 16 lane masks, valid, write)
+     - 1,266
+   * - merged read data going west
+     - 1,024
+   * - control crossing, ``SPLIT``, descriptor write and error status
+     - about 80
+   * - scan (west partitions' 16 chains in and out, seven top chains, ``scan_en``)
+     - about 50
+   * - flow control, resets and status
+     - about 10
+   * - total
+     - about 2,430
+
+The arm carries east-west wires on M2, M4 and M6 only, because M7 runs north-south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 15 15
+
+   * - layer
+     - track pitch
+     - tracks per um of height
+     - share used
+     - wires per um
+   * - M2
+     - 7 per 0.270 um
+     - 25.9, of which 22.2 free of the rails
+     - 30%
+     - 6.7
+   * - M4
+     - 0.048 um
+     - 20.8
+     - 60%
+     - 12.5
+   * - M6
+     - 0.064 um
+     - 15.6, of which about 13.3 free of the straps
+     - 60%
+     - 8.0
+   * - total
+     -
+     -
+     -
+     - 27.2
+
+About 2,430 wires at 27.2 per um need 89 um, so the arm is planned at 90 um, which carries about 2,450. The plan's
+allowance of 300 wires beyond the data buses (about 2,600 in all) would need 96 um, so the margin lies in the low
+track shares, and the top's global route must prove the arm before the outlines are frozen.
+
+Die and pin fields
+------------------
+
+The die height is two partitions and the arm, 2 x 100 + 90 = 290 um. At 1.3 : 1 its width is 377 um, which leaves
+(377 - 12) / 2 = 182.5 um for each partition beside the vertical channel. The arm's 377 x 90 = 33,900 um² is set by
+its wires. The top's 17,000 planned cells at 0.163 um² take about 2,800 um², 8% of it.
+
+The west edge carries 2,300 pins: the request (1,266 inputs), ``req_ready``, and the response (1,033 outputs).
+They lie within the arm's span on every free M4 and M6 track, 20.8 + 13.3 = 34.1 per um, so they take
+2,300 / 34.1 = 67 um of the 90 um arm, and each continues east on its own track. The pass-through pins lie within
+the vertical channel on M3, M5 and M7, 265 on the south edge and 265 on the north edge. These layers give
+27.8 + 20.8 + 15.6 = 64.2 tracks per um, 770 across 12 um, so the bus uses about a third of the channel's tracks
+and needs no east-west run. The east edge carries the control port, the clocks, the resets and scan, about 160
+pins within the arm.
+
+Clocks
+======
+
+``core_clk`` enters at the east edge. A buffered trunk on M6 and M7 runs along the arm to the partitions' clock
+pins (middle of each pin edge), the west-end register groups, the descriptor SRAMs and the pass-through stations.
+SRAM clock pins hang on the register tree, not on a separate macro tree. Each partition builds its own tree and
+publishes its insertion delay, planned at 250 ps, and the top drives each partition's clock pin early by that
+amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - item
+     - planned
+     - limit
+   * - top trunk to a partition's clock pin
+     - 200 ps
+     -
+   * - partition tree (published)
+     - 250 ps
+     -
+   * - insertion at every flop and SRAM clock pin
+     - 450 ps
+     - at most 600 ps
+   * - skew across partitions, top flops, stations and SRAMs
+     - within 100 ps
+     - at most 100 ps
+
+``cfg_clk`` has its own small tree at the east end. In ``shift`` both clocks run at 10 ns.
+
+Timing budgets
+==============
+
+Port budgets in ``func`` are counted from the mean clock arrival, with a minimum delay of 0. The internal share is
+what is left of the period after the budget and the 25 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ports
+     - direction
+     - clock
+     - budget
+     - internal share
+   * - ``req_valid``, ``req_write``, ``req_shared``, ``req_warp``, ``req_tag``, ``req_mask``, ``req_addr``,
+       ``req_wdata``
+     - in
+     - ``core_clk``
+     - 450 ps
+     - 525 ps
+   * - ``req_ready``, ``rsp_valid``, ``rsp_tag``, ``rsp_rdata``
+     - out
+     - ``core_clk``
+     - 500 ps
+     - 475 ps
+   * - ``pt_in_valid``, ``pt_in_tag``, ``pt_in_data``
+     - in
+     - ``core_clk``
+     - 550 ps
+     - 425 ps
+   * - ``pt_out_valid``, ``pt_out_tag``, ``pt_out_data``
+     - out
+     - ``core_clk``
+     - 400 ps
+     - 575 ps
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - ``cfg_clk``
+     - 4.0 ns
+     - 3,975 ps
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - ``cfg_clk``
+     - 4.0 ns
+     - 3,975 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``, and every port in ``shift``
+     - in, out
+     - both
+     - 25% of the period
+     -
+
+The reset ports are asynchronous and enter ``sync_cell``. Data ports are driven by ``BUFx2_ASAP7_75t_L``, clock
+ports by ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - clock uncertainty
+     - 25 ps setup, 8 ps hold, in every mode
+   * - on-chip variation
+     - 5% derate on cells and nets, 10% on the SRAMs, whose views are typical only
+   * - corners
+     - SS (0.63 V, 100 C) for setup and hold, and FF for hold. The SRAMs' typical views are used at both, and
+       figures that rest on them are estimates.
+   * - SLVT cells
+     - at most 28% of cells, LVT unrestricted
+   * - hold buffers
+     - at most 10% of cell area
+
+Partition port budgets
+======================
+
+The partition's port budgets and its published insertion delay are derived from the top's floorplan and are
+tabulated in a later section of this plan. Two paths already fix part of them. Each is a one-cycle round trip from
+partition flops through the top to partition flops, through the stall OR or the merge AND at the crossing of the
+arms. The split below is planned and will be confirmed at placement. The 25 ps setup uncertainty is taken out of
+the destination's share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 12 22 24
+
+   * - path
+     - source partition
+     - top
+     - destination partition
+     - partition port delays
+   * - ``req_stall`` to the OR to ``req_valid``
+     - 300 ps
+     - 300 ps
+     - 400 ps (375 ps after uncertainty)
+     - ``req_stall`` out 700 ps, ``req_valid`` in 600 ps
+   * - ``rsp_valid`` to the AND to ``rsp_pop``
+     - 300 ps
+     - 350 ps
+     - 350 ps (325 ps after uncertainty)
+     - ``rsp_valid`` out 700 ps, ``rsp_pop`` in 650 ps
+
+The hold also reaches ``req_ready`` at the west edge. Under the 500 ps output budget, a ``req_stall`` that leaves its
+partition at 300 ps leaves the top 1,000 - 500 - 25 - 300 = 175 ps from the partition pin through the OR to the west
+pin, about 190 um away. This path is planned with the round trips and confirmed at placement as well.
+
+Power
+=====
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top has the same rails and
+straps in the arm and an M8 and M9 mesh over the whole die, which reaches the partitions' M6 straps through M7 and
+the descriptor SRAMs' M4 pins through M5 straps. A partition's drop adds to the top's drop above it, so the
+specification's static IR drop limit of 2.5% per rail is shared out as 1.0% inside a partition and 1.5% at the top.
+
+The macro loads are 3 mW for each 256x64 SRAM, 8 x 3 = 24 mW in a partition and 96 mW in all, and 1 mW for each
+64x28 SRAM, 2 mW at the top. The top's analysis also carries each partition's total power, from the workload
+activity, as a load at its supply pins, because the specification's limits for the top give macro power for the 64x28
+SRAMs only.
+
+Verification
+============
+
+A reference model in Python (``model/``), written from this plan and *Operand store interface*, predicts every
+response and its cycle. The dispatch, stall, replay and merge rules are model-checked in Murphi before the
+partition RTL is written: one model of the messages between the top and the partitions (dispatch, stall, FIFO head
+valid and pop), in which a message that a state does not expect is an error, and one of the partition pipeline,
+cycle by cycle, with the stage count as built. They check data, order and freedom from deadlock at the smallest
+size at which requests collide. ``make model`` runs them outside CI, and a model that runs past five minutes is cut
+down, with what it leaves out stated here. Each counterexample becomes a test.
+
+The self-checking testbench ``tb/operand_store_tb.sv`` compares the RTL with the reference model. Its runs are the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - workload
+     - sustained traffic, the FIGURE lines and the activity for power
+   * - conflicts
+     - bank conflicts, replays and stalls, same-word writes and broadcast reads
+   * - control
+     - control registers and descriptors, also against requests in flight
+   * - resets
+     - each reset alone and both together, at minimum length and in mid-traffic
+   * - pass-through
+     - the two-cycle delay, also through resets
+   * - errors
+     - out-of-window, out-of-region and unloaded lanes, and the error status
+
+A four-state simulation checks that no control output is unknown after reset, and a shift simulation passes a
+pattern through every scan chain.
+
+The workload run prints two FIGURE lines, which sign-off reads as ``bench_access_rate_pct`` and
+``bench_read_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - figure
+     - definition
+     - limit
+   * - ``access_rate_pct``
+     - floor(100 x accepted / cycles) over a phase of back-to-back conflict-free requests, with the cycles counted
+       from the first to the last acceptance edge, inclusive
+     - at least 100
+   * - ``read_latency_cycles``
+     - the largest (sample edge - acceptance edge) of the reads in a conflict-free phase that starts with empty
+       queues
+     - at most 10
