@@ -1,0 +1,41 @@
+# synthesis and equivalence commands, included by the Makefile at the project root
+
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 1800
+
+SYNTH_RTL = rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the layout flow runs the stock flow scripts on this program
+PNR_EXE ?= $(shell command -v laypnr)
+
+# synthesis, one flat netlist a level
+build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(SYNTH_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+	cat $(@D)/summary.txt
+
+# equivalence of a netlist with its RTL
+# eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real folder with its
+# inputs one level below. Only exit 0 is a proof, and 2 (no answer) fails like 1. The job leaves every x of the
+# reference free, so an x that the netlist does not match fails the check, and the findings printed above tell where.
+EQCHECK_BOXES_operand_store = --blackbox bank_partition
+
+build/eqcheck/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp build/synth/$*/synth.v $(@D)/in/synth.v
+	cp -r build/synth/$*/stages $(@D)/in/stages
+	gatesyn ref --top $* $(EQCHECK_BOXES_$*) $$(sed 's/^/--lib /' build/synth/$*/liberty.txt) \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $$(cat build/synth/$*/sources.txt) > $(@D)/ref.log 2>&1 \
+	  || { cat $(@D)/ref.log; exit 1; }
+	grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(@D)/in/ref.findings || true
+	sed -e "s|@LIBERTY@|$$(paste -sd, build/synth/$*/liberty.txt)|" -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+	  -e 's|@WALL_S@|$(EQCHECK_WALL_S)|' tools/eqcheck/$*.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out; test $$status -eq 0
+	touch $@
+
+.NOTINTERMEDIATE: build/synth/%/synth.v
