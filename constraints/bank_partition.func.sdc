@@ -1,0 +1,64 @@
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# functional mode: the clock gates' test enables are off
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the 256x64 macro has a typical view only, so it takes a wider derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# drivers and loads
+# timing views are written with port_drivers set to 0, because a driving cell would be counted into every arc of the view
+if {![info exists ::port_drivers] || $::port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# port budgets in ps: an input arrives so long after the clock edge, an output must leave so long before the next one
+# the request comes from the dispatch register at the west end of the spine and spends most of the cycle on the way,
+# and the synchronized reset comes earlier to leave time for its tree inside the partition. req_stall leaves first,
+# because the stall OR at the centre also drives req_ready, which must reach the west edge by 500 ps. rsp_valid goes
+# to the merge AND at the centre and comes back as rsp_pop in the same cycle. The read data still has to cross the
+# spine to the response register.
+set input_delay {
+    core_rst_n      500
+    req_valid       600
+    req_write       600
+    req_lane_mask   600
+    req_bank        600
+    req_row         600
+    req_wdata       600
+    rsp_pop         600
+    scan_in         250
+    scan_en         250
+}
+set output_delay {
+    req_stall       800
+    rsp_valid       700
+    rsp_rdata       600
+    scan_out        250
+}
+
+# inputs
+dict for {port delay} $input_delay {
+    set_input_delay {*}$outside -max $delay [get_ports $port]
+    set_input_delay {*}$outside -min 0 [get_ports $port]
+}
+
+# outputs
+dict for {port delay} $output_delay {
+    set_output_delay {*}$outside -max $delay [get_ports $port]
+    set_output_delay {*}$outside -min 0 [get_ports $port]
+}
