@@ -1,0 +1,41 @@
+export DESIGN_NAME = bank_partition
+export PLATFORM = asap7
+
+PARTITION_FLOW = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT = $(abspath $(PARTITION_FLOW)/../..)
+
+# inputs
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/bank_partition/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bank_partition.func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+# The core holds 54% of the SRAMs' 5,618 um2 and about 4,660 um2 of cells (synthesis plus the scan flops), 19,000
+# um2. Its width and height give the top die its ratio of 1.3 around a 90 um arm and a 12 um channel.
+# The width is a multiple of 1.728 um, the common pitch of the sites and of the M3 to M6 tracks, so mirrored copies
+# stay on the top's tracks. The height is a whole number of row pairs that leaves the SRAMs, flush with the top of
+# the core, on the M4 track grid.
+export DIE_AREA = 0 0 188.352 104.76
+export CORE_AREA = 1.08 1.08 187.272 103.68
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PARTITION_FLOW)/tapcell.tcl
+export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(PARTITION_FLOW)/pin_place.tcl
+
+# placement
+# Port buffers are LVT, to leave the SLVT share to timing repair.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
