@@ -1,0 +1,73 @@
+include = "signoff/bank_partition.limits.toml"
+design = "designs/bank_partition.json"
+
+[files]
+synth = "build/synth/bank_partition/synth.v"
+def = "build/flow/results/asap7/bank_partition/base/6_final.def"
+gds = "build/flow/results/asap7/bank_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bank_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bank_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout scripts; the RTL ties scan_out low"
+
+# port budgets of the partition, split from the top's one-cycle crossings (see the plan, partition port budgets)
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = "rsp_pop"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "rsp_valid"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "rsp_rdata"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
