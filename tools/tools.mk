@@ -39,3 +39,12 @@ build/eqcheck/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
 	touch $@
 
 .NOTINTERMEDIATE: build/synth/%/synth.v
+
+# every program that the checks call must be installed
+TOOL_PROGRAMS = signoff verilator yosys openroad gatesyn laypnr poppy eqcheck
+
+tools-check:
+	@for tool in $(TOOL_PROGRAMS); do command -v $$tool > /dev/null || { echo "missing program: $$tool"; exit 1; }; done
+	@echo "all programs found: $(TOOL_PROGRAMS)"
+
+.PHONY: tools-check
