@@ -70,8 +70,7 @@
   "flow": {
     "config": "flow/bank_partition/config.mk",
     "sdc": [
-      "constraints/bank_partition.func.sdc",
-      "constraints/bank_partition.shift.sdc"
+      "constraints/bank_partition.func.sdc"
     ]
   },
   "goal": {

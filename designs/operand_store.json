@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/operand_store/config.mk",
     "sdc": [
-      "constraints/operand_store.func.sdc",
-      "constraints/operand_store.shift.sdc"
+      "constraints/operand_store.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,95 @@
+# every result is rebuilt from the committed files by these targets; build/ may be a link to a scratch disk
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+include flow/flow.mk
+
+LEVELS := bank_partition operand_store
+RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := $(wildcard rtl/models/*.sv) $(wildcard tb/models/*.sv)
+BENCH := $(sort $(wildcard tb/*_pkg.sv)) tb/operand_store_tb.sv
+
+help:
+	@echo "make test            the checks that CI runs"
+	@echo "make lint            lint of the RTL"
+	@echo "make cases           regenerate tests/cases from the reference model"
+	@echo "make bench           every testbench run on the RTL"
+	@echo "make xcheck          four-state check of the control outputs after reset"
+	@echo "make model           Murphi models of the dispatch and pipeline rules (not in CI)"
+	@echo "make synth           synthesis of both levels"
+	@echo "make place-LEVEL     floorplan and global placement"
+	@echo "make grt-LEVEL       global route"
+	@echo "make early           sign-off's early checks of both levels"
+	@echo "make floorplan-check floorplan and scan targets on the placed partition"
+	@echo "make signoff         every level from a clean checkout to sign-off"
+
+# rtl
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module operand_store \
+	  $(RTL) $(SIM_MODELS)
+
+# reference model and generated cases
+cases:
+	python3 model/generate_cases.py --out tests/cases
+
+cases-check:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	rm -rf build/cases && python3 model/generate_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+# protocol models
+model:
+	bash model/murphi/run.sh
+
+# four-state check of the control outputs after reset
+xcheck:
+	sh scripts/xcheck.sh
+
+# synthesis and equivalence of both levels
+synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
+
+equiv: $(foreach level,$(LEVELS),build/eqcheck/$(level)/passed)
+
+# sign-off command, by group
+SIGNOFF_JOBS ?= 8
+
+signoff-lock:
+	signoff lock
+
+function-operand_store:
+	signoff run signoff/operand_store.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function_operand_store
+
+function-bank_partition:
+	signoff run signoff/bank_partition.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/function_bank_partition
+
+early-bank_partition: def-bank_partition
+	signoff run signoff/bank_partition.toml --early $(call flow_results,bank_partition)/3_place.odb.def \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/early_bank_partition
+
+early-operand_store: build/synth/operand_store/synth.v
+	signoff run signoff/operand_store.toml --early build/synth/operand_store/synth.v -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/early_operand_store
+
+early: early-bank_partition early-operand_store
+
+# floorplan and scan targets on the placed partition
+floorplan-check: def-bank_partition
+	python3 scripts/check_floorplan.py bank_partition $(call flow_results,bank_partition)/3_place.odb.def \
+	  flow/bank_partition/config.mk
+
+# what CI runs on every landing
+CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \
+  place-check-bank_partition floorplan-check early-bank_partition early-operand_store
+
+test:
+	scripts/run_checks.sh $(CHECKS)
+
+.PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock function-operand_store \
+  function-bank_partition early-bank_partition early-operand_store early floorplan-check test

@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+"""Hold a placed layout and its flow settings to the floorplan and scan targets of the plan."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
+
+PARTITION_UTILIZATION = 54.0
+UTILIZATION_WINDOW = 4.0
+MACRO_HALO_UM = 2.0
+FLOW_CONTROL_PINS = ("req_valid", "req_stall", "rsp_valid", "rsp_pop")
+ARM_HEIGHT_UM = (80.0, 100.0)
+CHANNEL_WIDTH_UM = 12.0
+DIE_RATIO = (1.25, 1.35)
+PARTITION_ORIENTATIONS = {"u_partition0": "N", "u_partition1": "FN", "u_partition2": "FS", "u_partition3": "S"}
+ROUTING_LAYER = {"bank_partition": "M6", "operand_store": "M7"}
+
+
+class Def:
+    def __init__(self, path):
+        text = open(path).read()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = tuple(int(value) / self.units for value in die.groups())
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            x, y, count, step = (int(value) for value in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        self.components = {}
+        section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+        for entry in section.split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                self.components[name] = (master, status, int(x) / self.units, int(y) / self.units, orient)
+            elif entry.strip():
+                unplaced = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+                if unplaced:
+                    self.components[unplaced.group(1)] = (unplaced.group(2), "UNPLACED", 0.0, 0.0, "N")
+        self.pins = {}
+        section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+        for entry in section.split(";"):
+            name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+            if not name or "+ SPECIAL" in entry:
+                continue
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+            place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if layer and place:
+                self.pins[name.group(1)] = (layer.group(1), int(place.group(2)) / self.units, int(place.group(3)) / self.units)
+            else:
+                self.pins[name.group(1)] = (None, None, None)
+
+
+def read_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)), kind.group(1) if kind else "")
+    return sizes
+
+
+def read_setting(config, name):
+    match = re.search(rf"^export {name}\s*\??=\s*(.+)$", open(config).read(), re.M)
+    return match.group(1).strip() if match else None
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, passed, text):
+        print(("PASS " if passed else "FAIL ") + text)
+        if not passed:
+            self.failed += 1
+
+    def skip(self, text):
+        print("SKIP " + text)
+
+
+def pin_edge(design, x, y):
+    x0, y0, x1, y1 = design.die
+    gaps = {"west": abs(x - x0), "east": abs(x1 - x), "south": abs(y - y0), "north": abs(y1 - y)}
+    return min(gaps, key=gaps.get)
+
+
+def bus_name(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def check_common(design, sizes, config, level, report):
+    unplaced = [name for name, value in design.components.items() if value[1] == "UNPLACED"]
+    report.item(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
+    unknown = sorted({value[0] for value in design.components.values() if value[0] not in sizes})
+    report.item(not unknown, f"every master has a LEF size ({', '.join(unknown[:5]) or 'none missing'})")
+
+    layer = read_setting(config, "MAX_ROUTING_LAYER")
+    report.item(layer == ROUTING_LAYER[level], f"top routing layer {layer} (target {ROUTING_LAYER[level]})")
+    high = [name for name, value in design.pins.items() if value[0] and int(value[0][1:]) > int(ROUTING_LAYER[level][1:])]
+    report.item(not high, f"no pin above {ROUTING_LAYER[level]} ({len(high)} found)")
+
+    flops = [name for name, value in design.components.items() if value[0].startswith("DFF")]
+    scan = [name for name, value in design.components.items() if value[0].startswith("SDF")]
+    report.item(not flops and scan, f"every flop is a scan flop ({len(scan)} scan, {len(flops)} plain)")
+
+
+def core_area(config):
+    x0, y0, x1, y1 = (float(value) for value in read_setting(config, "CORE_AREA").split())
+    return x0, y0, x1, y1
+
+
+def utilization(design, sizes, core):
+    x0, y0, x1, y1 = core
+    area = 0.0
+    for master, *_ in design.components.values():
+        width, height, _ = sizes[master]
+        if not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            area += width * height
+    return 100.0 * area / ((x1 - x0) * (y1 - y0))
+
+
+def check_partition(design, sizes, config, report):
+    x0, y0, x1, y1 = design.die
+    core = core_area(config)
+    core_top = core[3]
+    macros = {name: value for name, value in design.components.items() if sizes.get(value[0], ("", "", ""))[2] == "BLOCK"}
+    report.item(len(macros) == 8, f"8 bank SRAMs placed ({len(macros)})")
+
+    used = utilization(design, sizes, core)
+    report.item(abs(used - PARTITION_UTILIZATION) <= UTILIZATION_WINDOW,
+                f"utilization {used:.1f}% within {UTILIZATION_WINDOW} points of the {PARTITION_UTILIZATION}% start")
+
+    boxes = []
+    for name, (master, status, mx, my, orient) in macros.items():
+        width, height, _ = sizes[master]
+        boxes.append((mx, my, mx + width, my + height, orient, name))
+        report.item(status == "FIXED", f"{name} fixed")
+        report.item(abs(my + height - core_top) < 0.5, f"{name} flush with the outer edge (top {my + height:.2f}, core {core_top:.2f})")
+    boxes.sort()
+    pairs = [boxes[index:index + 2] for index in range(0, len(boxes), 2)]
+    for left, right in pairs:
+        facing = left[4] in ("FN", "MY") and right[4] in ("N", "R0")
+        report.item(facing, f"pair {left[5]} {left[4]} / {right[5]} {right[4]} has its pins facing a shared channel")
+        report.item(right[0] - left[2] >= 2 * MACRO_HALO_UM, f"channel of {right[0] - left[2]:.1f} um inside the pair")
+
+    crowded = 0
+    for master, status, cx, cy, orient in design.components.values():
+        width, height, kind = sizes[master]
+        if kind == "BLOCK" or master.startswith("TAPCELL"):
+            continue
+        for bx0, by0, bx1, by1, _, _ in boxes:
+            if cx + width > bx0 - MACRO_HALO_UM + 0.01 and cx < bx1 + MACRO_HALO_UM - 0.01 \
+                    and cy + height > by0 - MACRO_HALO_UM + 0.01 and cy < by1 + MACRO_HALO_UM - 0.01:
+                crowded += 1
+                break
+    report.item(crowded == 0, f"no cell inside the {MACRO_HALO_UM} um keep-out of an SRAM ({crowded} found)")
+
+    signal = {name: value for name, value in design.pins.items()}
+    missing = [name for name, value in signal.items() if value[1] is None]
+    report.item(not missing, f"every signal pin placed ({len(missing)} unplaced)")
+    wrong = [name for name, value in signal.items() if value[1] is not None and pin_edge(design, value[1], value[2]) != "south"]
+    report.item(not wrong, f"every signal pin on the south (arm) edge ({len(wrong)} elsewhere: {' '.join(wrong[:4])})")
+    placed = sorted(value[1] for value in signal.values() if value[1] is not None)
+    for pin in FLOW_CONTROL_PINS:
+        x = signal.get(pin, (None, None, None))[1]
+        rank = sum(1 for other in placed if other > x) if x is not None else None
+        report.item(rank is not None and rank < 16, f"{pin} among the pins nearest the east end (rank {rank} from the east)")
+    clock = signal.get("core_clk", (None, None, None))[1]
+    report.item(clock is not None and abs(clock - (x0 + x1) / 2) < (x1 - x0) / 6, f"core_clk near the middle of the pin edge (x {clock})")
+
+
+def check_top(design, sizes, report):
+    x0, y0, x1, y1 = design.die
+    ratio = (x1 - x0) / (y1 - y0)
+    report.item(DIE_RATIO[0] <= ratio <= DIE_RATIO[1], f"die ratio {ratio:.3f} (target 1.3)")
+    parts = {name: value for name, value in design.components.items() if value[0] == "bank_partition"}
+    report.item(len(parts) == 4, f"four partitions placed ({len(parts)})")
+    boxes = {}
+    for name, orient in PARTITION_ORIENTATIONS.items():
+        if name not in parts:
+            report.item(False, f"{name} missing")
+            continue
+        master, status, px, py, placed_orient = parts[name]
+        width, height, _ = sizes[master]
+        boxes[name] = (px, py, px + width, py + height)
+        report.item(placed_orient == orient, f"{name} orientation {placed_orient} (target {orient})")
+    if len(boxes) == 4:
+        channel = boxes["u_partition1"][0] - boxes["u_partition0"][2]
+        report.item(abs(channel - CHANNEL_WIDTH_UM) <= 0.5, f"vertical channel {channel:.2f} um (target {CHANNEL_WIDTH_UM})")
+        arm = (boxes["u_partition0"][1], boxes["u_partition2"][3])
+        height = arm[0] - arm[1]
+        report.item(ARM_HEIGHT_UM[0] <= height <= ARM_HEIGHT_UM[1], f"arm height {height:.1f} um (plan about 90)")
+        channel_span = (boxes["u_partition0"][2], boxes["u_partition1"][0])
+        sides = {"req": "west", "rsp": "west", "pt_in": "south", "pt_out": "north", "cfg": "east",
+                 "scan": "east", "core_clk": "east", "cfg_clk": "east", "core_rst_n": "east", "cfg_rst_n": "east"}
+        for name, (layer, px, py) in design.pins.items():
+            if px is None:
+                report.item(False, f"{name} placed")
+                continue
+            key = next((prefix for prefix in sorted(sides, key=len, reverse=True) if name.startswith(prefix)), None)
+            if key is None:
+                report.item(False, f"{name} has no side in the plan")
+                continue
+            edge = pin_edge(design, px, py)
+            if edge != sides[key]:
+                report.item(False, f"{name} on the {edge} edge (target {sides[key]})")
+            elif key in ("req", "rsp") and not (arm[1] <= py <= arm[0]):
+                report.item(False, f"{name} outside the arm's span (y {py:.2f})")
+            elif key in ("pt_in", "pt_out") and not (channel_span[0] <= px <= channel_span[1]):
+                report.item(False, f"{name} outside the vertical channel (x {px:.2f})")
+        report.item(True, f"{len(design.pins)} pins checked against their sides")
+    descriptors = [name for name, value in design.components.items() if value[0] == "fakeram7_64x28"]
+    report.item(len(descriptors) == 2, f"two descriptor SRAMs ({len(descriptors)})")
+    for name in descriptors:
+        dx = design.components[name][2]
+        report.item(dx < (x0 + x1) / 4, f"{name} at the west end of the arm (x {dx:.1f})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=sorted(ROUTING_LAYER))
+    parser.add_argument("def_file")
+    parser.add_argument("config")
+    parser.add_argument("--lef", action="append", default=[])
+    arguments = parser.parse_args()
+
+    for path in [arguments.def_file, arguments.config, *arguments.lef]:
+        if not os.path.exists(path):
+            print(f"FAIL missing input {path}")
+            return 1
+    lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef")) + \
+        glob.glob(os.path.join(PLATFORM_LEF, "fakeram*.lef")) + arguments.lef
+    sizes = read_sizes(lefs)
+    design = Def(arguments.def_file)
+    report = Report()
+    check_common(design, sizes, arguments.config, arguments.level, report)
+    if arguments.level == "bank_partition":
+        check_partition(design, sizes, arguments.config, report)
+    else:
+        check_top(design, sizes, report)
+    report.skip("scan chains: not stitched in this layout, so chain count, clock purity and balance are not checked")
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
