@@ -42,7 +42,9 @@ module address_stage
   logic [3:0]                         shared_base;
   logic [3:0]                         shared_size;
   logic [1:0]                         swizzle_mode;
-  logic [4:0]                         shared_start;
+  logic [3:0]                         shared_start;
+  logic [ROW_BITS+1:0]                register_room;
+  logic [5:0]                         shared_room;
   logic [LANES-1:0]                   served;
   logic [LANES-1:0]                   error_lane;
   logic [LANES*BANK_BITS-1:0]         bank;
@@ -57,7 +59,10 @@ module address_stage
   assign shared_size = descriptor[25:22];
   assign swizzle_mode = descriptor[27:26];
 
-  assign shared_start = s1_split + {1'b0, shared_base};
+  // room left in each region above the window base (rows, or 32-row blocks when shared), negative past its end
+  assign register_room = {1'b0, s1_split, 5'b00000} - {2'b00, register_base};
+  assign shared_start = s1_split[3:0] + shared_base;
+  assign shared_room = (6'd16 - {1'b0, s1_split}) - {2'b00, shared_base};
 
   // per lane checks and bank mapping
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -66,11 +71,12 @@ module address_stage
       .loaded        (s1_loaded),
       .shared        (s1_shared),
       .offset        (s1_addr[lane*OFFSET_BITS +: OFFSET_BITS]),
-      .split         (s1_split),
       .register_base (register_base),
       .register_size (register_size),
+      .register_room (register_room),
       .shared_start  (shared_start),
       .shared_size   (shared_size),
+      .shared_room   (shared_room),
       .swizzle_mode  (swizzle_mode),
       .served        (served[lane]),
       .error         (error_lane[lane]),

@@ -5,11 +5,12 @@ module lane_address
   input  logic                   loaded,
   input  logic                   shared,
   input  logic [OFFSET_BITS-1:0] offset,
-  input  logic [4:0]             split,
   input  logic [ROW_BITS-1:0]    register_base,
   input  logic [ROW_BITS-1:0]    register_size,
-  input  logic [4:0]             shared_start,
+  input  logic [ROW_BITS+1:0]    register_room,
+  input  logic [3:0]             shared_start,
   input  logic [3:0]             shared_size,
+  input  logic [5:0]             shared_room,
   input  logic [1:0]             swizzle_mode,
 
   output logic                   served,
@@ -20,8 +21,8 @@ module lane_address
 
   logic [ROW_BITS-1:0] offset_row;
   logic [3:0]          offset_block;
-  logic [ROW_BITS:0]   register_row;
-  logic [5:0]          shared_block;
+  logic [ROW_BITS-1:0] register_row;
+  logic [3:0]          shared_block;
   logic                register_ok;
   logic                shared_ok;
   logic [3:0]          swizzle;
@@ -29,15 +30,15 @@ module lane_address
   assign offset_row = offset[OFFSET_BITS-1:BANK_BITS];
   assign offset_block = offset[OFFSET_BITS-1:OFFSET_BITS-4];
 
-  // register space, sum keeps its carry
-  assign register_row = {1'b0, register_base} + {1'b0, offset_row};
-  assign register_ok = (offset_row < register_size) & (register_row[ROW_BITS:5] < split);
+  // region checks compare the offset against the room left above the base, so no sum is on the check path
+  assign register_ok = (offset_row < register_size) & ~register_room[ROW_BITS+1] & ({1'b0, offset_row} < register_room[ROW_BITS:0]);
+  assign shared_ok = (offset_block < shared_size) & ~shared_room[5] & ({1'b0, offset_block} < shared_room[4:0]);
 
-  // shared space in 32-row blocks, region ends at 8192 words
-  assign shared_block = {1'b0, shared_start} + {2'b00, offset_block};
-  assign shared_ok = (offset_block < shared_size) & (shared_block[5:4] == 2'b00);
+  // physical row
+  assign register_row = register_base + offset_row;
+  assign shared_block = shared_start + offset_block;
+  assign row = shared ? {shared_block, offset_row[4:0]} : register_row;
 
-  assign row = shared ? {shared_block[3:0], offset_row[4:0]} : register_row[ROW_BITS-1:0];
   assign served = requested & loaded & (shared ? shared_ok : register_ok);
   assign error = requested & ~served;
 
