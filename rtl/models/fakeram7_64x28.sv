@@ -1,5 +1,5 @@
-// Simulation model of the kit macro, whose own model is empty. A write
-// replaces the word, and read data appears one cycle after a read and holds.
+// Simulation model of the kit macro, whose own model is empty. A write replaces the
+// word, and every access, a write too, puts the old word on the read data one cycle later.
 module fakeram7_64x28 (
   input  logic        clk,
   input  logic        ce_in,
@@ -12,11 +12,11 @@ module fakeram7_64x28 (
   logic [27:0] memory [0:63];
 
   always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
-    end
-    if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
     end
   end
 

@@ -1,5 +1,5 @@
-// Simulation model of the kit macro. A write replaces the word, and read data
-// appears one cycle after a read and holds until the next one.
+// Simulation model of the kit macro. A write replaces the word, and every access,
+// a write too, puts the old word on the read data one cycle later, as the kit's model does.
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -12,11 +12,11 @@ module fakeram_256x64 (
   logic [63:0] memory [0:255];
 
   always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+    end
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
-    end
-    if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
     end
   end
 
