@@ -9,8 +9,17 @@ SYNTH_RTL = rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sor
 # the layout flow runs the stock flow scripts on this program
 PNR_EXE ?= $(shell command -v laypnr)
 
+# The netlist is remade when the content of its inputs changes, not their dates: the stamp holds their checksums
+# and is rewritten only when one differs.
+build/synth/%.inputs: FORCE
+	mkdir -p $(@D)
+	sha256sum tools/synth.tcl constraints/$*.func.sdc $(SYNTH_RTL) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 # synthesis, one flat netlist a level
-build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc $(SYNTH_RTL)
+build/synth/%/synth.v: build/synth/%.inputs
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl $* $(@D) $(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -38,7 +47,8 @@ build/eqcheck/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
 	  grep -h 'Verdict' eqcheck.out; test $$status -eq 0
 	touch $@
 
-.NOTINTERMEDIATE: build/synth/%/synth.v
+.NOTINTERMEDIATE: build/synth/%/synth.v build/synth/%.inputs
+.PHONY: FORCE
 
 # every program that the checks call must be installed
 TOOL_PROGRAMS = signoff verilator yosys openroad gatesyn laypnr poppy eqcheck
