@@ -114,9 +114,10 @@ yet.
      - The top's IR-drop check has no load for the four partitions, because the specification's limits for the top
        give macro power only for the 64x28 SRAMs.
      - medium
-     - The project adds the partitions' power as a load in its own sign-off configuration of the top, and lists
-       the gap in ``signoff/pending``.
-     - the top's IR-drop check (planned, not run yet)
+     - None needed in the limits. At the top, the sign-off power and IR-drop checks add each hardened partition's
+       power as measured in its own run, unless the configuration names another figure, and the project names
+       none. Each partition then loads the mesh at its M6 supply pins.
+     - the top's IR-drop check (not run yet)
    * - S3
      - A core reset of three ``cfg_clk`` periods can end before the old control request level clears, so the core
        repeats the last write after the reset.

@@ -239,7 +239,11 @@ def main():
     lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef")) + \
         glob.glob(os.path.join(PLATFORM_LEF, "fakeram*.lef")) + arguments.lef
     sizes = read_sizes(lefs)
-    design = Def(arguments.def_file)
+    try:
+        design = Def(arguments.def_file)
+    except (AttributeError, ValueError) as error:
+        print(f"FAIL cannot read {arguments.def_file}: {error}")
+        return 1
     report = Report()
     check_common(design, sizes, arguments.config, arguments.level, report)
     if arguments.level == "bank_partition":
