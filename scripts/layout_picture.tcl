@@ -3,7 +3,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 2400 \
-  -display_option [list Nets/Power false] \
-  -display_option [list Nets/Ground false] \
-  $::env(PICTURE_PNG)
+set options [list -display_option [list Nets/Power false] -display_option [list Nets/Ground false]]
+
+# a heat map of the viewer's own, such as "Placement Density" or "Estimated Congestion (RUDY)", over the cells
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
+  lappend options -display_option [list Nets/Signal false] -display_option [list Nets/Clock false] \
+    -display_option [list "Heat Maps/$::env(PICTURE_HEATMAP)" true]
+}
+
+save_image -width 2400 {*}$options $::env(PICTURE_PNG)

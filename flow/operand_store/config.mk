@@ -3,16 +3,26 @@ export PLATFORM = asap7
 
 TOP_FLOW = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT = $(abspath $(TOP_FLOW)/../..)
-PARTITION_RESULTS = $(PROJECT_ROOT)/build/flow/results/asap7/bank_partition/base
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7/bank_partition/base
+
+include $(PROJECT_ROOT)/tools/layout_operand_store.mk
 
 # inputs
-# The partitions come as the abstract and slow-corner timing view of the placed bank_partition.
+# The partitions come as the abstract and the timing views of the routed bank_partition, whose clock tree path arcs
+# give its insertion delay, so that the tree drives each partition's clock pin early by that much.
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/operand_store/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/operand_store.func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PARTITION_RESULTS)/bank_partition.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PARTITION_RESULTS)/bank_partition_slow.lib
+DESCRIPTOR_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PARTITION_VIEWS)/bank_partition.lef
+export ADDITIONAL_LIBS = $(DESCRIPTOR_LIB) $(PARTITION_VIEWS)/bank_partition_SS.lib
+
+# corners
+# The descriptor SRAM has a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(DESCRIPTOR_LIB) $(PARTITION_VIEWS)/bank_partition_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(DESCRIPTOR_LIB) $(PARTITION_VIEWS)/bank_partition_FF.lib
 
 # floorplan
 # Four 188.352 x 104.76 um partitions around a 90.18 um arm (334 rows) and an 11.97 um channel, inside a 1.08 um
@@ -20,7 +30,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PARTITION
 # the partitions and the channel.
 export DIE_AREA = 0 0 390.852 301.86
 export CORE_AREA = 1.08 1.08 389.772 300.78
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -36,10 +46,20 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
-# Repair after the tree waits for the SDC to be read against the built tree, since the port budgets follow it.
+# Repair after the tree waits for POST_CTS_TCL, which reads the SDC again against the built tree, since the port
+# budgets follow it. PARTITION_INSERTION is the mean insertion delay of the partition's flops by corner, which the
+# clock reports add to the arrival at its clock pin.
+# The tree builder spends skew on the slack of the request paths unless a limit bounds it. Unbounded, it clocked
+# the south-east partition 90 ps before the west ones, and the sinks spread over 136 ps at global route.
+export CTS_ARGS = -max_skew 40
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export PARTITION_INSERTION ?= slow 195 fast 115
 
 # routing
 # M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
