@@ -8,6 +8,12 @@ OPENROAD ?= openroad
 # latches or clock gates of its own.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL* SDFL* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
 
+# The top's hold repair may also take the platform's delay cells (HB1xp67 to HB4xp67), which *xp* bars with the
+# other small cells. Most of its hold buffers sit behind input ports, where the fast corner asks for the most.
+FLOW_DONT_USE_operand_store = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* \
+  ICG* DFF* DHL* DLL* SDFL* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL
+
 flow_results = $(FLOW_WORK)/results/asap7/$(1)/base
 
 # The synthesized netlist and the SDC are handed to the flow as its synthesis results, which the flow is told never
@@ -17,12 +23,13 @@ define flow_make
 	mkdir -p $(FLOW_WORK)
 	$(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_WORK) \
-	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(or $(FLOW_DONT_USE_$(1)),$(FLOW_DONT_USE))' \
 	  -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc \
 	  $(2)
 endef
 
-flow_scripts = $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow/common/*)
+flow_scripts = $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow/common/*) \
+  $(wildcard $(FLOW_ROOT)/tools/layout_$(1).*)
 
 # inputs named as the including Makefile names them, so that its own rules can make them
 flow_relative = $(patsubst $(CURDIR)/%,%,$(1))
@@ -52,18 +59,37 @@ floorplan-%: flow-inputs-%
 place-%: flow-inputs-%
 	$(call flow_make,$*,place)
 
+cts-%: flow-inputs-%
+	$(call flow_make,$*,cts)
+
 grt-%: flow-inputs-%
 	$(call flow_make,$*,grt)
 
-# The top reads the partition's views, written from its placement at the slow corner.
-place-operand_store grt-operand_store floorplan-operand_store: abstract-bank_partition
+route-%: flow-inputs-%
+	$(call flow_make,$*,route)
 
-abstract-bank_partition: place-bank_partition
-	$(call flow_make,bank_partition,run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract ABSTRACT_SOURCE=3_place)
+final-%: flow-inputs-%
+	$(call flow_make,$*,finish)
+
+# The top reads the routed partition's abstract and timing views. With PARTITION_VIEWS set to a folder that holds
+# copies of them, it reads those and leaves the partition alone.
+ifeq ($(PARTITION_VIEWS),)
+place-operand_store cts-operand_store grt-operand_store floorplan-operand_store: views-bank_partition
+endif
+
+
+# views of the routed partition for the top, one corner a session
+views_make = $(call flow_make,bank_partition,run RUN_SCRIPT=$(FLOW_ROOT)/flow/bank_partition/write_views.tcl \
+  RUN_LOG_NAME_STEM=views_$(1) CORNER=$(1))
+
+views-bank_partition: final-bank_partition
+	$(call views_make,WC)
+	$(call views_make,TC)
+	$(call views_make,BC)
 
 # layouts as DEF, for the sign-off command's early checks and for pictures
 LAYOUT_STAGE ?= 3_place
+PICTURE_NAME ?= $(LAYOUT_STAGE)
 
 def-%:
 	$(call flow_make,$*,$(LAYOUT_STAGE).odb.def)
@@ -73,7 +99,11 @@ picture-%: def-%
 	  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$*/config.mk WORK_HOME=$(FLOW_WORK) OPENROAD_EXE=$(shell command -v $(OPENROAD)) \
 	  NUM_CORES=$(FLOW_CORES) RUN_LOG_NAME_STEM=picture_$(LAYOUT_STAGE) \
 	  PICTURE_DEF=$(call flow_results,$*)/$(LAYOUT_STAGE).odb.def \
-	  PICTURE_PNG=$(call flow_results,$*)/$(LAYOUT_STAGE).png \
+	  PICTURE_PNG=$(call flow_results,$*)/$(PICTURE_NAME).png \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/scripts/layout_picture.tcl
 
-.PHONY: flow-inputs-bank_partition flow-inputs-operand_store abstract-bank_partition
+.PHONY: flow-inputs-bank_partition flow-inputs-operand_store views-bank_partition
+
+# the placed database against the rules that stop the flow
+place-check-%: place-%
+	$(call flow_make,$*,run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/placement_checks.tcl RUN_LOG_NAME_STEM=placement_checks)

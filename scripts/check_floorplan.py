@@ -147,7 +147,8 @@ def check_partition(design, sizes, config, report):
     boxes.sort()
     pairs = [boxes[index:index + 2] for index in range(0, len(boxes), 2)]
     for left, right in pairs:
-        facing = left[4] in ("FN", "MY") and right[4] in ("N", "R0")
+        # the kit's SRAM has its pins on its west edge: N and FS keep them there, FN and S turn them east
+        facing = left[4] in ("FN", "S") and right[4] in ("N", "FS")
         report.item(facing, f"pair {left[5]} {left[4]} / {right[5]} {right[4]} has its pins facing a shared channel")
         report.item(right[0] - left[2] >= 2 * MACRO_HALO_UM, f"channel of {right[0] - left[2]:.1f} um inside the pair")
 

@@ -11,4 +11,8 @@ if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
     -display_option [list "Heat Maps/$::env(PICTURE_HEATMAP)" true]
 }
 
-save_image -width 2400 {*}$options $::env(PICTURE_PNG)
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)

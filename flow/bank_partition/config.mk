@@ -12,6 +12,13 @@ export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# corners
+# The SRAM has a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PARTITION_FLOW)/parasitics.tcl
+
 # floorplan
 # The core holds 54% of the SRAMs' 5,618 um2 and about 4,660 um2 of cells (synthesis plus the scan flops), 19,000
 # um2. Its width and height give the top die its ratio of 1.3 around a 90 um arm and a 12 um channel.
@@ -35,7 +42,39 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PARTITION_FLOW)/scan_enable_free.tcl
+
+# clock tree
+# The partition builds its own tree of BUFx12f (LVT). Repair waits for POST_CTS_TCL, which reads the SDC again
+# against the built tree, because the port budgets follow it.
+export PRE_CTS_TCL = $(PARTITION_FLOW)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The tree builder spends skew on the slack of the paths that it times unless a limit bounds it. Without one the
+# flops' clock arrivals spread over 38 ps at the slow corner after routing, against 25 ps with this limit.
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PARTITION_FLOW)/cts_post.tcl
+export PARTITION_SDC = $(SDC_FILE)
+
+# repair
+# Hold is repaired at the fast corner to 5 ps beyond the 8 ps uncertainty. A margin of 10 ps took 6,000 hold buffers
+# after the tree, against 3,700 at 5 ps, most of them on the scan paths.
+export HOLD_SLACK_MARGIN = 5
+
+# Slews met their limit on the estimates by a few picoseconds and missed it by up to 10 ps once routed, so repair
+# keeps a tenth of the limit in hand.
+export SLEW_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/grt_post.tcl
+
+# antennas
+# ASAP7 has no antenna rules, so one round each finds nothing and costs little.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# final
+export POST_FINAL_REPORT_TCL = $(PARTITION_FLOW)/final_post.tcl

@@ -74,6 +74,7 @@ write_clock_report 4_cts_before_repair
 # setup and hold
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 write_clock_report 4_cts
