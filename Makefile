@@ -40,7 +40,7 @@ cases:
 cases-check:
 	python3 -m unittest discover -s model -p 'test_*.py'
 	rm -rf build/cases && python3 model/generate_cases.py --out build/cases
-	diff -r tests/cases build/cases
+	diff -r -x README.rst tests/cases build/cases
 
 # protocol models
 model:

@@ -421,7 +421,12 @@ Die and pin fields
 ------------------
 
 The die height is two partitions and the arm, 2 x 100 + 90 = 290 um. At 1.3 : 1 its width is 377 um, which leaves
-(377 - 12) / 2 = 182.5 um for each partition beside the vertical channel. The arm's 377 x 90 = 33,900 um² is set by
+(377 - 12) / 2 = 182.5 um for each partition beside the vertical channel. This was the first estimate. The first
+synthesis (run R1) gave the partition 4,063 um² of cells, about 4,660 um² with the scan flops, and at 54% with
+the SRAMs that sets the outline at 188.352 x 104.76 um. The width is a multiple of 1.728 um, the common pitch of the
+sites and of the M3 to M6 tracks, so mirrored copies stay on the top's tracks. Around a 90.18 um arm and an
+11.97 um channel, inside a 1.08 um margin, the die is 390.852 x 301.86 um (1.295 : 1). The outlines are frozen
+with the RTL. The arm's 377 x 90 = 33,900 um² is set by
 its wires. The top's 17,000 planned cells at 0.163 um² take about 2,800 um², 8% of it.
 
 The west edge carries 2,300 pins: the request (1,266 inputs), ``req_ready``, and the response (1,033 outputs).
@@ -539,35 +544,45 @@ ports by ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
 Partition port budgets
 ======================
 
-The partition's port budgets and its published insertion delay are derived from the top's floorplan and are
-tabulated in a later section of this plan. Two paths already fix part of them. Each is a one-cycle round trip from
-partition flops through the top to partition flops, through the stall OR or the merge AND at the crossing of the
-arms. The split below is planned and will be confirmed at placement. The 25 ps setup uncertainty is taken out of
-the destination's share.
+Each partition port has a budget inside the partition, counted from the mean clock arrival at its registers, and
+the top owns the rest of the cycle. Two paths fix most of the split. Each is a one-cycle round trip from partition
+flops through the top to partition flops, through the stall OR or the merge AND at the crossing of the arms. The
+stall OR also drives ``req_ready``, which must leave the west edge 500 ps before the next edge, so ``req_stall``
+leaves its partition early.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 12 22 24
+   :widths: 30 16 54
 
-   * - path
-     - source partition
-     - top
-     - destination partition
-     - partition port delays
-   * - ``req_stall`` to the OR to ``req_valid``
-     - 300 ps
-     - 300 ps
-     - 400 ps (375 ps after uncertainty)
-     - ``req_stall`` out 700 ps, ``req_valid`` in 600 ps
-   * - ``rsp_valid`` to the AND to ``rsp_pop``
-     - 300 ps
-     - 350 ps
-     - 350 ps (325 ps after uncertainty)
-     - ``rsp_valid`` out 700 ps, ``rsp_pop`` in 650 ps
+   * - port
+     - budget
+     - meaning
+   * - ``req_valid``, ``req_write``, ``req_lane_mask``, ``req_bank``, ``req_row``, ``req_wdata``
+     - in 600 ps
+     - arrive 600 ps after the edge, since the dispatch register at the west end launches them along the spine
+   * - ``rsp_pop``
+     - in 600 ps
+     - the merge AND of the four ``rsp_valid`` flags
+   * - ``core_rst_n``
+     - in 500 ps
+     - the synchronized reset, which leaves time for the partition's reset tree
+   * - ``req_stall``
+     - out 800 ps
+     - leaves by 200 ps, for the stall OR and ``req_ready``
+   * - ``rsp_valid``
+     - out 700 ps
+     - leaves by 300 ps, for the merge AND
+   * - ``rsp_rdata``
+     - out 600 ps
+     - leaves by 400 ps, for the OR merge along the spine into the response register
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - 250 ps
+     - a quarter of the functional period; in shift mode every port has 2,500 ps
 
-The hold also reaches ``req_ready`` at the west edge. Under the 500 ps output budget, a ``req_stall`` that leaves its
-partition at 300 ps leaves the top 1,000 - 500 - 25 - 300 = 175 ps from the partition pin through the OR to the west
-pin, about 190 um away. This path is planned with the round trips and confirmed at placement as well.
+The partition builds its own clock tree and publishes its insertion delay in its timing views, whose clock tree
+path arcs the top's tree reads. The routed partition (run R5) has a mean insertion of 197 ps at the flops at SS and
+116 ps at FF, with its SRAM clock pins 9 ps later, against the 250 ps planned. The top drives each partition's
+clock pin early by that amount.
 
 Power
 =====
