@@ -71,3 +71,8 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# the partition is tested where it stands in the top's testbench, which also needs the descriptor SRAMs' model
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
