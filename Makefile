@@ -84,6 +84,17 @@ floorplan-check: def-bank_partition
 	python3 scripts/check_floorplan.py bank_partition $(call flow_results,bank_partition)/3_place.odb.def \
 	  flow/bank_partition/config.mk
 
+# every level from a clean checkout to GDS and the sign-off command, with the project's own checks
+signoff-all:
+	$(MAKE) synth equiv xcheck
+	$(MAKE) views-bank_partition
+	$(MAKE) floorplan-check
+	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/bank_partition
+	$(MAKE) final-operand_store
+	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) --out build/signoff/operand_store
+
+signoff: signoff-all
+
 # what CI runs on every landing
 CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \
   place-check-bank_partition floorplan-check early-bank_partition early-operand_store
@@ -92,4 +103,4 @@ test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock function-operand_store \
-  function-bank_partition early-bank_partition early-operand_store early floorplan-check test
+  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all

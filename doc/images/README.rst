@@ -1,0 +1,21 @@
+Pictures
+========
+
+Each picture is generated from a layout of the flow and is rewritten by its command. ``VIEWS`` stands for a folder
+with the partition's routed views (``PARTITION_VIEWS``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - command
+   * - ``operand_store_grt.png``
+     - ``make -f flow/flow.mk picture-operand_store LAYOUT_STAGE=5_1_grt PICTURE_WIDTH=1800
+       PARTITION_VIEWS=VIEWS``, from run R7
+   * - ``operand_store_grt_congestion.png``
+     - ``python3 scripts/congestion_heatmap.py`` on the DEF, route guides and congestion report of the same run, with
+       ``--scale 2``: demand over the estimated tracks of each gcell, grey over the partitions, white where the
+       router reports an edge over capacity
+   * - ``bank_partition_final.png``
+     - ``make -f flow/flow.mk picture-bank_partition LAYOUT_STAGE=6_final PICTURE_WIDTH=1000``, from run R5

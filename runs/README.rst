@@ -1,0 +1,108 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slack is at the slow corner
+(SS) with the 5% derates and 25 ps of setup uncertainty, hold at the fast corner (FF) with 8 ps. Overflow is the
+global router's count of tracks over capacity after its last iteration, with the first-route figure in
+parentheses where it was the point of the run. Area is standard-cell area without macros. A dash means that the
+run did not reach or did not measure the figure. Every run is recorded in its own page below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 10 10 10 12 10 6 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um²)
+   * - R1
+     - bank_partition
+     - synthesis
+     - +0.3 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 23,094
+     - 4,063
+   * - R1
+     - operand_store
+     - synthesis
+     - +2.9 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 14,137
+     - 2,265
+   * - R2
+     - bank_partition
+     - placement
+     - +35.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R3
+     - operand_store
+     - global route
+     - -46.9 (placed)
+     - -46.9
+     - -
+     - 25,939 (6,805)
+     - -
+     - -
+     - -
+   * - R4
+     - operand_store
+     - global route
+     - +32.1
+     - 0
+     - +11.2
+     - 44 (44)
+     - -
+     - -
+     - 3,969
+   * - R5
+     - bank_partition
+     - GDS
+     - +24.8
+     - 0
+     - +5.1
+     - 112
+     - 0 (router)
+     - 33,927
+     - 5,682
+   * - R6
+     - operand_store
+     - function sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R7
+     - operand_store
+     - global route
+     - +3.2
+     - 0
+     - +13.4
+     - 51
+     - -
+     - 32,162
+     - 4,040
+
+Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
+``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
+``r7_top_from_commit.rst``. Pictures of the runs are in ``runs/images``.
