@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone. Each case below was worked through the
 plan and shown to fail, and the plan was fixed. No limit was relaxed. R1 to R12 come from the first review and S1
-to S4 from a second review of the fixed plan. Every test and run in the last column is planned, and none has run
-yet.
+to S4 from a second review of the fixed plan. The last column names the test or run and says whether it passes;
+the runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +23,14 @@ yet.
      - Four-phase level handshake, idle in reset on both sides. Each synchronized reset crosses into the other
        domain, and both halves stay idle until both resets end. The cfg-side holding registers have no reset, and
        ``core_rst_n`` has a minimum length (see S3).
-     - testbench run resets, each reset alone after an odd number of transfers and in each cycle of a transfer
-       (planned)
+     - testbench run resets (two seeds, each reset alone in every cycle of a transfer), passes
    * - R2
      - ``req_stall`` reset to 0 left ``req_ready`` high through a core reset, so accepted requests got no response.
        Pass-through stations on the reset dropped results, though the bus has no ready.
      - high
      - ``req_ready`` is gated by a run flag that core reset clears (and by the reset itself, see S4). The
        pass-through stations have no reset and ungated valid flops.
-     - testbench runs resets and pass-through, four-state simulation after reset (planned)
+     - testbench runs resets and passthrough, and the four-state check of the control outputs, pass
    * - R3
      - Warp 5 read at edge n, a stall held the stages at n + 1, a descriptor write to warp 9 took the SRAM at n + 1,
        and at n + 2 the address stage took warp 9's entry, so a write landed in warp 9's registers.
@@ -39,56 +38,60 @@ yet.
      - A 28-bit holding register keeps the SRAM output from the cycle after the read, and a held request never
        reads again. The loaded flag and ``SPLIT`` are sampled at the same read. The descriptor-write cycle holds
        the input register and ``req_ready``, so no request is dropped.
-     - testbench run control, a descriptor write to another warp of the same SRAM during a stall (planned)
+     - testbench run control, a descriptor write to another warp of the same SRAM during a stall, passes, and
+       catches the mutant that bypasses the holding register (R6)
    * - R4
      - The hold did not reach the dispatch valid. While partition 0 stalled, partitions 1 to 3 took the held
        request twice, and every later response paired wrong entries.
      - high
      - Partitions see ``req_valid`` as dispatch valid and not hold. The stall OR and the merge AND sit at the
        crossing of the arms, and both round trips are split into partition port budgets.
-     - Murphi model of dispatch and merge, testbench run conflicts with stalls in one partition, placed timing of
-       both round trips (planned)
+     - Murphi dispatch model, passes and fails with the hold left off the dispatch valid; testbench run
+       conflicts with stalls in one partition, passes; both round trips meet their budgets in the placed and
+       routed partition (R5) and at the top's global route (R7)
    * - R5
      - Descriptor SRAMs are unknown after power-up. A request in the first cycle after reset spread X into lane
        masks, ``req_stall``, ``req_ready`` and ``rsp_valid``, and in silicon reached random rows without an error.
      - medium
      - 128 loaded flags, cleared by core reset and set by a descriptor write. Every masked-in lane of an unloaded
        warp is an error lane.
-     - testbench run resets with an access in the first cycle after each reset, four-state simulation (planned)
+     - testbench run resets with an access in the first cycle after each reset, and the four-state check, pass
    * - R6
      - The checks wrapped. ``SPLIT`` 8, register base 500, size 20, offset row 15 reached row 515, wrapped to row 3
        in another warp's registers. Shared base 15, size 2, offset row 40 aliased row 264.
      - medium
      - The sum keeps its carries and is compared in full. A sum past 8,191 is out of region.
-     - testbench run errors with both cases (planned)
+     - testbench run control with both cases, passes
    * - R7
      - About 5,500 ``core_clk`` flops and under 100 ``cfg_clk`` flops cannot form eight top chains within 10% of
        one mean without mixing clocks.
      - medium
      - The ``cfg_clk`` chain is exempt. The other seven top chains and each partition's eight are balanced against
        their own mean.
-     - scan-target check in CI, shift simulation through every chain (planned)
+     - the partition's eight chains lie within 1,023 to 1,024 flops (R5); the top's chains are not stitched and
+       the shift simulation is not written yet (open)
    * - R8
      - A 145 um west pin field put about 515 pins on each side of an 80 um arm against the west partitions, which
        block M1 to M6, while M7 runs only north-south.
      - high
      - All 2,300 west pins lie within the arm's span on free M4 and M6 tracks, each continuing east on its own
        track.
-     - top global route and its congestion map, before the outlines freeze (planned)
+     - top global route with its congestion map (R4, R7): 51 tracks over at the end, none short of real tracks
    * - R9
      - The arm was sized for 2,300 wires at 30 per um. Its busiest cut carries 2,400 to 2,580 wires, and the 30 per
        um counted M2 tracks under the rails and M6 tracks under the straps, which leaves about 27.
      - medium
      - Pass-through pins lie in the vertical channels on M3, M5 and M7. The arm is sized at about 27 wires per um,
        about 90 um, and the die at about 377 x 290 um.
-     - top global route, floorplan check of pin sides and arm height (planned)
+     - top global route (R4, R7): about 2,750 wires at the busiest cut, 57% of the free tracks; the floorplan
+       check holds pin sides and arm height
    * - R10
      - The kit's 256x64 model ORs a write into the old word, the 64x28 model is empty, and both drive X without chip
        enable, which an unmasked crossbar spreads into other lanes.
      - medium
      - The project simulates its own models of both macros. Unserved FIFO lanes are zeroed by mask.
-     - testbench run workload with a write, an overwrite with fewer ones and a read back, also at gate level
-       (planned)
+     - testbench write, overwrite with fewer ones and read back, passes on the RTL; gate-level runs not done
+       yet
    * - R11
      - After one 16-row conflict a queue entry stayed until the port idled, so later conflict-free reads took 8
        cycles or more, and a long conflict put one read at 22, on a design that meets the limit.
@@ -96,20 +99,21 @@ yet.
      - ``read_latency_cycles`` is measured in a conflict-free phase that starts with empty queues, and
        ``access_rate_pct`` in its own phase. A request waits for the extra rows of those ahead, so the model
        predicts exact counts.
-     - testbench run workload, its FIGURE lines (planned)
+     - testbench run workload, FIGURE lines 100 and 7 (R6)
    * - R12
      - With the allowed register in front of the SRAMs and ``QUEUE_DEPTH`` 1, a grant found four entries in use
        against three, so conflict-free traffic ran at 75% (400 requests in 531 cycles) and reads took 10 cycles.
      - medium
      - The output FIFO has ``QUEUE_DEPTH`` + 2 entries plus one for each register stage in front of the SRAMs, with
        its free space counted from registered state.
-     - Murphi pipeline model with the stage count as built, ``access_rate_pct`` of the workload run (planned)
+     - Murphi pipeline model, passes and fails with the FIFO one entry short; ``access_rate_pct`` 100 in the
+       workload run (R6)
    * - S1
      - A core reset during a control read could let the cfg side acknowledge read data that the reset had cleared.
      - high
      - The core's read-data register has no reset and loads only when an access is performed. A completed access
        may be acknowledged as core reset begins.
-     - testbench run resets, a core reset in each cycle of a control read (planned)
+     - testbench run resets, a core reset in each cycle of a control read, passes
    * - S2
      - The top's IR-drop check has no load for the four partitions, because the specification's limits for the top
        give macro power only for the 64x28 SRAMs.
@@ -117,22 +121,16 @@ yet.
      - None needed in the limits. At the top, the sign-off power and IR-drop checks add each hardened partition's
        power as measured in its own run, unless the configuration names another figure, and the project names
        none. Each partition then loads the mesh at its M6 supply pins.
-     - the top's IR-drop check (not run yet)
+     - the top's IR-drop check, not run yet (open)
    * - S3
      - A core reset of three ``cfg_clk`` periods can end before the old control request level clears, so the core
        repeats the last write after the reset.
      - high
      - ``core_rst_n`` lasts at least five ``cfg_clk`` periods (40 ns).
-     - testbench run resets at minimum length in every phase (planned)
+     - testbench run resets at minimum length in every phase, passes
    * - S4
      - ``req_ready`` stays high in the first cycle of core reset, before the run flag clears, so a request accepted
        then is lost.
      - high
      - ``req_ready`` is gated directly by the synchronized core reset as well as the run flag.
-     - testbench run resets, ``req_ready`` checked in every reset cycle (planned)
-
-The review also checked and found sound the seven-cycle latency count, the bus widths, the swizzle (one-to-one, and
-mode 1 spreads a 16 x 16 tile's rows and columns over 16 banks), highest-lane-wins and broadcast, read-after-write
-inside a partition, the registered stall at both queue depths, the output FIFO depth of ``QUEUE_DEPTH`` + 2 and
-freedom from deadlock, the pass-through timing, the partition area, the arm crossings, the clock insertion estimate
-and the partition's IR share.
+     - testbench run resets, ``req_ready`` checked in every reset cycle, passes
