@@ -102,7 +102,17 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 32,162
      - 4,040
+   * - R8
+     - bank_partition
+     - whole sign-off
+     - +31.6
+     - 0
+     - +4.7
+     - -
+     - 0
+     - 33,927
+     - 5,682
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
-``r7_top_from_commit.rst``. Pictures of the runs are in ``runs/images``.
+``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``. Pictures of the runs are in ``runs/images``.
