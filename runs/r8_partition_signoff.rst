@@ -2,8 +2,9 @@ R8: whole sign-off run of the partition
 =======================================
 
 ``signoff run signoff/bank_partition.toml`` was run whole on the routed partition of R5 (24 minutes on 8 cores).
-Every check but ``record`` passed; ``record`` failed because ``runs/signoff.csv`` had no row yet, so the run was
-made again with ``--record`` and the file committed.
+Every check but ``record`` passed; ``record`` failed because ``runs/signoff.csv`` had no row yet. The run was made
+again with ``--record`` on the same layout and RTL (21 minutes), and it ended ``SIGNOFF PASS bank_partition: 27
+passed``, with the figures below; ``runs/signoff.csv`` is its output.
 
 .. code-block:: text
 
