@@ -34,21 +34,25 @@ flow_scripts = $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow
 # inputs named as the including Makefile names them, so that its own rules can make them
 flow_relative = $(patsubst $(CURDIR)/%,%,$(1))
 
+# A level's stages are run again when the content of its inputs changes, not their dates: the stamp holds their
+# checksums and is rewritten only when one differs. A new netlist, SDC, setting or script then removes the flow's
+# own results, so that every stage is run again.
 define flow_inputs
-$(call flow_results,$(1))/1_2_yosys.v: $(call flow_relative,$(FLOW_ROOT)/build/synth/$(1)/synth.v) $(call flow_scripts,$(1))
+$(FLOW_WORK)/$(1).inputs: FORCE | $(call flow_relative,$(FLOW_ROOT)/build/synth/$(1)/synth.v)
+	mkdir -p $$(@D)
+	sha256sum $(call flow_relative,$(FLOW_ROOT)/build/synth/$(1)/synth.v $(FLOW_ROOT)/constraints/$(1).func.sdc \
+	  $(call flow_scripts,$(1))) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_WORK)/$(1).inputs
 	mkdir -p $$(dir $$@)
 	rm -f $(call flow_results,$(1))/1_synth.* $(call flow_results,$(1))/[2-6]_*
-	cp $$< $$@
+	cp $(call flow_relative,$(FLOW_ROOT)/build/synth/$(1)/synth.v) $$@
+	cp $(call flow_relative,$(FLOW_ROOT)/constraints/$(1).func.sdc) $(call flow_results,$(1))/1_2_yosys.sdc
 	touch $$@
 
-$(call flow_results,$(1))/1_2_yosys.sdc: $(call flow_relative,$(FLOW_ROOT)/constraints/$(1).func.sdc)
-	mkdir -p $$(dir $$@)
-	rm -f $(call flow_results,$(1))/1_synth.* $(call flow_results,$(1))/[2-6]_*
-	cp $$< $$@
-
-flow-inputs-$(1): $(call flow_results,$(1))/1_2_yosys.v $(call flow_results,$(1))/1_2_yosys.sdc
+flow-inputs-$(1): $(call flow_results,$(1))/1_2_yosys.v
 endef
-
 $(eval $(call flow_inputs,bank_partition))
 $(eval $(call flow_inputs,operand_store))
 
@@ -102,6 +106,7 @@ picture-%: def-%
 	  PICTURE_PNG=$(call flow_results,$*)/$(PICTURE_NAME).png \
 	  run RUN_SCRIPT=$(FLOW_ROOT)/scripts/layout_picture.tcl
 
+.NOTINTERMEDIATE: $(FLOW_WORK)/bank_partition.inputs $(FLOW_WORK)/operand_store.inputs
 .PHONY: flow-inputs-bank_partition flow-inputs-operand_store views-bank_partition
 
 # the placed database against the rules that stop the flow
