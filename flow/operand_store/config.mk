@@ -17,6 +17,7 @@ export CORNER = WC
 DESCRIPTOR_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PARTITION_VIEWS)/bank_partition.lef
 export ADDITIONAL_LIBS = $(DESCRIPTOR_LIB) $(PARTITION_VIEWS)/bank_partition_SS.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
 
 # corners
 # The descriptor SRAM has a typical view only, which both corners read.
@@ -44,6 +45,8 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/scan_enable_free.tcl
 
 # clock tree
 # Repair after the tree waits for POST_CTS_TCL, which reads the SDC again against the built tree, since the port
@@ -58,8 +61,19 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export TOP_SDC = $(SDC_FILE)
 export PARTITION_INSERTION ?= slow 195 fast 115
 
+# repair
+# Hold is repaired to 3 ps beyond the 8 ps uncertainty, at the ends that miss only (see the router's settings):
+# padding the ends that met took the hold buffers over a tenth of the cell area, most of them behind the request
+# inputs.
+export HOLD_SLACK_MARGIN = 3
+
 # routing
 # M8 and M9 carry the supply mesh only.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/eco.tcl
+
+# final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl

@@ -65,6 +65,7 @@ detailed_placement
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
+source [file join [file dirname [info script]] scan_enable_free.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -72,6 +73,7 @@ source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_report 4_cts_before_repair
 
 # setup and hold
+source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper
 detailed_placement
 global_connect
