@@ -9,6 +9,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include tools/scan_shift.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
