@@ -73,6 +73,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/eco.tcl
+export ECO_HOLD_SLACK_MARGIN = 8
 
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

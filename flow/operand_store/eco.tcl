@@ -11,6 +11,12 @@ write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
 }
+
+# port budgets follow the routed tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+source [file join [file dirname [info script]] scan_enable_free.tcl]
+set_propagated_clock [all_clocks]
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
@@ -26,6 +32,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Sign-off takes each corner's own mean clock arrival for the port budgets, where the flow has one reference pin
+# for both corners. That put one control input 0.2 ps short of hold at sign-off where the flow saw +3.1 ps, so
+# the routed database is repaired to a wider margin.
+set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper
 detailed_placement

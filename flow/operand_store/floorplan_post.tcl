@@ -55,7 +55,7 @@ foreach merge $merges {
   odb::dbInst_destroy $inst
 
   set pair [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_$flavour] "${name}_east"]
-  set pair_net [odb::dbNet_create $block "${name}_east"]
+  set pair_net [odb::dbNet_create $block "${name}_east_pair"]
   [$pair findITerm A] connect [lindex $east 0]
   [$pair findITerm B] connect [lindex $east 1]
   [$pair findITerm Y] connect $pair_net
