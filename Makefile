@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/scan_shift.mk
+include tools/flat_timing.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
