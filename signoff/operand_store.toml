@@ -34,3 +34,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts; the RTL ties the top's own scan outputs low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the widest control register, a descriptor, takes cfg_wdata[27:0]; bits 31:28 are ignored (Operand store interface, Control registers)"
+
+# clock-domain crossings of the control port and the resets (Operand store interface, Control port and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_cfg.xreq", "u_control_core.xack"]
+reason = "request and acknowledge levels of the control handshake, each through two sync_cell stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset.u_core_sync.stage1"]
+reason = "the core reset port is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset.u_cfg_sync.stage1"]
+reason = "the cfg reset port is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_cfg_sync.stage2", "u_reset.u_core_sync.stage2"]
+reason = "each domain's synchronized reset reaches the other domain only through a synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_core.u_read_data.data_out"]
+to = ["u_control_cfg.cfg_rdata"]
+reason = "read data is held in the core domain from the access until the next request; the cfg side loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_cfg.u_field.data_out"]
+reason = "address, write flag and write data are held from before the request level rises until it is acknowledged; the core side uses them only on the access that the synchronized request starts"
