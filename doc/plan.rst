@@ -13,7 +13,23 @@ interface*.
 Status
 ======
 
-The RTL is not frozen. RTL freeze, which also fixes the partition outline, will be declared in this section.
+The RTL is frozen at its state in commit 684b4d1, and with it the outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size (um)
+     - area (um²)
+   * - partition (``bank_partition``)
+     - 188.352 x 104.76
+     - 19,731.76
+   * - die (``operand_store``)
+     - 390.852 x 301.86
+     - 117,982.58
+
+From the freeze on, a change to ``rtl/`` needs a reason from a report, a review case or a failing test, and its
+commit names that reason. The outlines change only with the RTL.
 
 Levels and names
 ================
