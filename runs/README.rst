@@ -112,7 +112,39 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 0
      - 33,927
      - 5,682
+   * - R9
+     - operand_store
+     - global route
+     - +41.2
+     - 0
+     - +3.2
+     - 64
+     - -
+     - 29,830
+     - 4,206
+   * - R10
+     - operand_store
+     - GDS
+     - +53.4
+     - 0
+     - +2.7
+     - -
+     - 0 (router)
+     - 30,011
+     - 4,216
+   * - R11
+     - operand_store
+     - whole sign-off
+     - +60.1
+     - 0
+     - +5.2
+     - -
+     - 0
+     - 30,011
+     - 4,216
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
-``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``. Pictures of the runs are in ``runs/images``.
+``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``, R9 ``r9_top_scan_and_hold.rst``, R10 ``r10_top_to_gds.rst``, R11
+``r11_top_signoff.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
+``flat_timing.rst`` and ``cell_shares.rst``. Pictures of the runs are in ``runs/images``.

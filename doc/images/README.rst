@@ -17,5 +17,7 @@ with the partition's routed views (``PARTITION_VIEWS``).
      - ``python3 scripts/congestion_heatmap.py`` on the DEF, route guides and congestion report of the same run, with
        ``--scale 2``: demand over the estimated tracks of each gcell, grey over the partitions, white where the
        router reports an edge over capacity
+   * - ``operand_store_final.png``
+     - ``make picture-operand_store LAYOUT_STAGE=6_final PICTURE_WIDTH=800 PARTITION_VIEWS=VIEWS``, from run R10
    * - ``bank_partition_final.png``
      - ``make -f flow/flow.mk picture-bank_partition LAYOUT_STAGE=6_final PICTURE_WIDTH=1000``, from run R5
