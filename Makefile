@@ -94,7 +94,13 @@ signoff-all:
 	$(MAKE) floorplan-check
 	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/bank_partition
 	$(MAKE) final-operand_store
+	$(MAKE) layout-checks
 	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) --out build/signoff/operand_store
+
+# the project's own checks on the final layouts of both levels
+layout-checks:
+	scripts/run_checks.sh scan-shift-bank_partition scan-shift-operand_store scan-shift-fault flat-timing \
+	  clock-report cell-shares-operand_store utilization-bank_partition
 
 signoff: signoff-all
 
@@ -106,4 +112,5 @@ test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock function-operand_store \
-  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all
+  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all \
+  layout-checks
