@@ -68,8 +68,8 @@ the runs are recorded in ``runs/``.
      - medium
      - The ``cfg_clk`` chain is exempt. The other seven top chains and each partition's eight are balanced against
        their own mean.
-     - the partition's eight chains lie within 1,023 to 1,024 flops (R5); the top's chains are not stitched and
-       the shift simulation is not written yet (open)
+     - the partition's eight chains lie within 1,023 to 1,024 flops (R5), the top's seven ``core_clk`` chains
+       hold 809 flops each and its ``cfg_clk`` chain 79 (R9); all 40 pass the shift simulation (closed)
    * - R8
      - A 145 um west pin field put about 515 pins on each side of an 80 um arm against the west partitions, which
        block M1 to M6, while M7 runs only north-south.
@@ -121,7 +121,8 @@ the runs are recorded in ``runs/``.
      - None needed in the limits. At the top, the sign-off power and IR-drop checks add each hardened partition's
        power as measured in its own run, unless the configuration names another figure, and the project names
        none. Each partition then loads the mesh at its M6 supply pins.
-     - the top's IR-drop check, not run yet (open)
+     - the top's IR-drop check ran with the partitions' own power (R11) and fails at 4.1% inside a partition,
+       where the top's grid joins the partition's supply (open)
    * - S3
      - A core reset of three ``cfg_clk`` periods can end before the old control request level clears, so the core
        repeats the last write after the reset.

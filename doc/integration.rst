@@ -64,4 +64,5 @@ Scan
 There are 40 chains. Chains 0 to 7 are the top's, and chain 7 holds the ``cfg_clk`` flops; chains 8 + 8p to
 15 + 8p are partition p's. ASAP7's scan flop has an inverted output only, so every flop inverts: a chain of n flops
 delivers its input inverted n times. The partition's chain order is written to ``scan_chains.txt`` in its results.
-The top's chains are not stitched yet.
+The top's chain order is written to ``scan_chains.txt`` in the top's results: chains 0 to 6 hold 809 ``core_clk``
+flops each and chain 7 the 79 ``cfg_clk`` flops, all on the rising edge, so no chain has a lock-up latch.
