@@ -18,6 +18,12 @@ sdc = ["constraints/bank_partition.shift.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+# the partition alone, with a neighbour that withholds rsp_pop, so that the output FIFO fills
+[[extra_bench]]
+top = "bank_partition_tb"
+files = ["tb/bank_partition_tb.sv"]
+plusargs = ["+test=fill", "+test=reset", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
