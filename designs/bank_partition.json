@@ -38,11 +38,9 @@
       "rtl/operand_store.sv",
       "rtl/pass_through.sv",
       "rtl/request_input.sv",
-      "rtl/reset_sync_cell.sv",
       "rtl/reset_synchronizer.sv",
       "rtl/response_merge.sv",
       "rtl/sync_cell.sv",
-      "tb/models/DFFASRHQNx1_ASAP7_75t_L.sv",
       "tb/operand_store_tb.sv"
     ],
     "inc": [],
