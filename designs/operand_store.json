@@ -20,7 +20,6 @@
     "rtl/pass_through.sv",
     "rtl/read_crossbar.sv",
     "rtl/request_input.sv",
-    "rtl/reset_sync_cell.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/response_merge.sv",
     "rtl/sync_cell.sv",

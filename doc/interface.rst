@@ -411,9 +411,8 @@ Pass-through
 Resets
 ======
 
-Both resets are active low. Each is asserted asynchronously, at once, by its port, and released through two
-synchronizer stages in its own domain. Each synchronized reset also crosses into the other domain. Both clocks run
-during reset.
+Both resets are active low, asserted asynchronously at the ports and synchronized by two stages in their own
+domain. Each synchronized reset also crosses into the other domain. Both clocks run during reset.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +428,8 @@ during reset.
      - 0
      - unchanged
    * - ``req_ready``
-     - low from the fall of ``core_rst_n`` until the run flag is set at the first edge after the synchronized
-       reset ends
+     - low from the first cycle of the synchronized reset until the run flag is set at the first edge after it
+       ends
      - unchanged
    * - ``SPLIT``, error status, loaded flags
      - 8, cleared, every warp unloaded
@@ -457,21 +456,20 @@ With both resets together each has the effects above, and the control port start
    * - ``core_rst_n``
      - 5 ``cfg_clk`` periods (40 ns, 40 ``core_clk`` periods)
      - The cfg side must see the core reset and lower its request level, and the low level must reach the core
-       before the core leaves reset, or the core performs the last access again. At worst this takes 35 ns: the core
-       reset synchronizer asserts at once, then 24 ns into ``cfg_clk`` with a metastable first stage, 8 ns to the
-       edge that lowers the level and 3 ns back into the core. The core leaves reset at least 2 ns after the port
-       rises, so 33 ns are needed. Three periods (24 ns) are too short.
+       before the core leaves reset, or the core performs the last access again. At worst this takes 38 ns: 3 ns
+       through the core synchronizer, 24 ns into ``cfg_clk`` with a metastable first stage, 8 ns to the edge that
+       lowers the level and 3 ns back into the core. The core leaves reset at least 2 ns after the port rises, so
+       36 ns are needed. Three periods (24 ns) are too short.
    * - ``cfg_rst_n``
      - 3 ``cfg_clk`` periods (24 ns)
-     - The cfg reset is asserted at once and lasts until two ``cfg_clk`` edges after the port rises, longer than
-       the core's copy of it needs (two ``core_clk`` edges). Three periods make the port low at one ``cfg_clk``
-       edge or more at any phase, so the cfg side's logic is reset while the port is still low.
+     - The low level must be present at two ``cfg_clk`` edges, so that the synchronizer takes it even when its
+       first stage goes metastable at the first edge. Three periods give this at any phase, with one to spare.
 
 Core reset timing
 -----------------
 
-Counted in rising edges of ``core_clk`` after the port changes, with one edge more in silicon at the release when
-the first synchronizer stage goes metastable:
+Counted in rising edges of ``core_clk`` after the port changes, with one edge more in silicon when the first
+synchronizer stage goes metastable:
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +478,9 @@ the first synchronizer stage goes metastable:
    * - event
      - edge
    * - ``core_rst_n`` falls: synchronized reset asserted, ``req_ready`` low
-     - at once, before the 1st
-   * - core logic reset (requests accepted before the fall are lost)
-     - at the 1st
+     - after the 2nd
+   * - core logic reset (requests accepted up to the 2nd edge are lost)
+     - at the 3rd
    * - ``core_rst_n`` rises: synchronized reset ends
      - after the 2nd
    * - run flag set, ``req_ready`` high

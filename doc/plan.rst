@@ -51,8 +51,7 @@ Levels and names
    * - SRAM wrappers
      - ``bank_sram`` (``fakeram_256x64``), ``descriptor_sram`` (``fakeram7_64x28``)
    * - cell wrappers
-     - ``clock_gate`` (``ICGx2_ASAP7_75t_L``), ``sync_cell`` (two flops), ``reset_sync_cell`` (two
-       ``DFFASRHQNx1_ASAP7_75t_L``)
+     - ``clock_gate`` (``ICGx2_ASAP7_75t_L``), ``sync_cell`` (two flops)
    * - clocks
      - ``core_clk`` (1.0 ns), ``cfg_clk`` (8.0 ns, asynchronous to ``core_clk``)
    * - resets
@@ -233,25 +232,15 @@ tag flops load only with a valid transfer. The delay is two cycles through any r
 Resets
 ------
 
-Each reset port passes through a ``reset_sync_cell`` in its own domain: two flops with asynchronous set and reset,
-which the port clears at once and which release the reset after two edges. All logic but the pass-through stations
-uses the synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The partitions
-get the top's synchronized core reset. SRAM contents are not reset. The effects of each reset and the minimum
-lengths are specified in *Operand store interface*, section Resets.
-
-The reset is asserted asynchronously so that the synchronized reset is low from the moment the port falls, also
-from a random power-on state before the first clock edge. With a plain two-flop synchronizer the partitions could
-see reset released for up to two edges while their state was still random, and ``req_ready`` and ``rsp_valid``
-followed random state for the two edges after ``core_rst_n`` fell. Each synchronized reset still crosses into the
-other domain through a ``sync_cell``, since there it is a released level from another clock and needs no
-asynchronous path. The four ``DFFASRHQNx1_ASAP7_75t_L`` stages have no scan twin, so they are left off the scan
-chains; their outputs are observed through the logic they reset.
+Each reset port passes through a ``sync_cell`` in its own domain, and all logic but the pass-through stations uses
+the synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset. The partitions get
+the top's synchronized core reset. SRAM contents are not reset. The effects of each reset and the minimum lengths
+are specified in *Operand store interface*, section Resets.
 
 Scan and clock gating
 ---------------------
 
-The design has full scan in 40 chains with no chain mixing clocks, except the four stages of the two
-``reset_sync_cell`` instances (see Resets). Top chains are 0 to 7, of which chain 7 holds
+The design has full scan in 40 chains with no chain mixing clocks. Top chains are 0 to 7, of which chain 7 holds
 the ``cfg_clk`` flops (under 100) and is exempt from balance. Partition p has chains 8 + 8p to 15 + 8p. The other
 seven top chains, and the eight of each partition, lie within 10% of their own mean length. The RTL ties
 ``scan_out`` low and the chains are stitched in the layout. Pipeline registers, queue entries and FIFO entries are
@@ -547,7 +536,7 @@ what is left of the period after the budget and the 25 ps setup uncertainty.
      - 25% of the period
      -
 
-The reset ports are asynchronous and enter ``reset_sync_cell``. Data ports are driven by ``BUFx2_ASAP7_75t_L``, clock
+The reset ports are asynchronous and enter ``sync_cell``. Data ports are driven by ``BUFx2_ASAP7_75t_L``, clock
 ports by ``BUFx4_ASAP7_75t_L``, and every output drives 5 fF.
 
 .. list-table::

@@ -10,17 +10,17 @@ module reset_synchronizer (
   output logic cfg_reset_n_in_core
 );
 
-  // own domains, asserted asynchronously
-  reset_sync_cell u_core_sync (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+  // own domains
+  sync_cell u_core_sync (
+    .clk      (core_clk),
+    .data_in  (core_rst_n),
+    .data_out (core_reset_n)
   );
 
-  reset_sync_cell u_cfg_sync (
-    .clk         (cfg_clk),
-    .reset_in_n  (cfg_rst_n),
-    .reset_out_n (cfg_reset_n)
+  sync_cell u_cfg_sync (
+    .clk      (cfg_clk),
+    .data_in  (cfg_rst_n),
+    .data_out (cfg_reset_n)
   );
 
   // each synchronized reset into the other domain

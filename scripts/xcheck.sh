@@ -10,7 +10,7 @@ list=$work/files.f
 echo "$rtl/operand_store_pkg.sv" > "$list"
 ls "$rtl"/*.sv | grep -v '/operand_store_pkg\.sv$' >> "$list"
 ls "$rtl"/models/*.sv >> "$list"
-ls "$root"/tb/models/*.sv >> "$list"
+echo "$root/tb/models/ICGx2_ASAP7_75t_L.sv" >> "$list"
 echo "$root/tb/xcheck_tb.sv" >> "$list"
 
 cd "$root"

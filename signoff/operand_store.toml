@@ -49,18 +49,18 @@ reason = "request and acknowledge levels of the control handshake, each through 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset.u_core_sync.u_stage1", "u_reset.u_core_sync.u_stage2"]
-reason = "the core reset port clears both stages of its own synchronizer asynchronously and is released through them"
+to = ["u_reset.u_core_sync.stage1"]
+reason = "the core reset port is asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
-to = ["u_reset.u_cfg_sync.u_stage1", "u_reset.u_cfg_sync.u_stage2"]
-reason = "the cfg reset port clears both stages of its own synchronizer asynchronously and is released through them"
+to = ["u_reset.u_cfg_sync.stage1"]
+reason = "the cfg reset port is asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset.u_cfg_sync.u_stage2", "u_reset.u_core_sync.u_stage2"]
+from = ["u_reset.u_cfg_sync.stage2", "u_reset.u_core_sync.stage2"]
 reason = "each domain's synchronized reset reaches the other domain only through a synchronizer of its own"
 
 [[crossing]]
