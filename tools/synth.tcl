@@ -22,11 +22,9 @@ read_liberty $libs
 
 # cells left out
 # DFFHQx4 has no scan twin, scan flops are swapped in by the layout flow, and the RTL places its own clock gates.
-# Every register is a rising-edge flop with a synchronous reset, but for the reset synchronizers' stages, which the
-# RTL instantiates. Flops stay LVT, like the scan flops and the tree.
+# Every register is a rising-edge flop with a synchronous reset. Flops stay LVT, like the scan flops and the tree.
 set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL]
 unset_dont_use ICGx2_ASAP7_75t_L
-unset_dont_use DFFASRHQNx1_ASAP7_75t_L
 
 # registers
 # every register of the RTL keeps its name and its polarity, so the netlist pairs with the RTL register by register
@@ -57,14 +55,10 @@ set list [open $out/sources.txt w]
 puts $list [join $rtl_files \n]
 close $list
 
-# instantiated clock gates and reset synchronizer stages stay, also those with a tied pin
+# instantiated clock gates stay, also those whose enable is tied
 set clock_gates [get_cells -hierarchical -filter {ref_name == ICGx2_ASAP7_75t_L}]
 if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
-}
-set reset_stages [get_cells -hierarchical -filter {ref_name == DFFASRHQNx1_ASAP7_75t_L}]
-if {[llength $reset_stages]} {
-    set_dont_touch $reset_stages
 }
 
 read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
