@@ -327,8 +327,22 @@ module bank_partition
   );
 
   // checks
+  // The checks start once reset has been seen at an edge, because the state is arbitrary until then. The flag
+  // drives only the checks, so synthesis removes it.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && reset_seen) begin
       assert (!(req_valid && req_stall));
       assert (service_valid || service_pending == '0);
       assert ((granted & ~service_pending) == '0);

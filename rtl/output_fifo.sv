@@ -140,8 +140,22 @@ module output_fifo
   end
 
   // checks
+  // The checks start once reset has been seen at an edge, because the state is arbitrary until then. The flag
+  // drives only the checks, so synthesis removes it.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && !head_valid));
       assert (head_valid == complete[head]);
       assert (!head_valid || head_select[head] == lane_valid[head]);

@@ -134,8 +134,22 @@ module partition_queue
   end
 
   // checks
+  // The checks start once reset has been seen at an edge, because the state is arbitrary until then. The flag
+  // drives only the checks, so synthesis removes it.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
       assert (!(pop && empty));
       assert (!(load && full));

@@ -73,12 +73,27 @@ module response_merge
     end
   end
 
-  // every partition holds each request once, so the FIFO never fills past its size
+  // checks
+  // Every partition holds each request once, so the FIFO never fills past its size. The checks start once reset
+  // has been seen at an edge, because the state is arbitrary until then. The flag drives only the checks, so
+  // synthesis removes it.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
-    if (core_reset_n & dispatch & ~rsp_pop) begin
+    if (core_reset_n & reset_seen & dispatch & ~rsp_pop) begin
       assert (tag_count != TAG_FULL);
     end
-    if (core_reset_n & rsp_pop) begin
+    if (core_reset_n & reset_seen & rsp_pop) begin
       assert (tag_count != 0);
     end
   end
