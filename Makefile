@@ -88,14 +88,26 @@ floorplan-check: def-bank_partition
 	  flow/bank_partition/config.mk
 
 # every level from a clean checkout to GDS and the sign-off command, with the project's own checks
+# The partition's sign-off run goes on beside the top's layout, and the top's run waits for it, since the top's
+# levels check reads it. Both levels are judged even when one fails, and the target fails if any step did. The runs
+# record their figures in runs/signoff.csv, which is committed after a run that moved them.
+SIGNOFF_RECORD ?= --record
+
 signoff-all:
 	$(MAKE) synth equiv xcheck
 	$(MAKE) views-bank_partition
 	$(MAKE) floorplan-check
-	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/bank_partition
-	$(MAKE) final-operand_store
-	$(MAKE) layout-checks
-	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) --out build/signoff/operand_store
+	mkdir -p build/logs
+	status=0; \
+	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bank_partition \
+	  > build/logs/signoff_bank_partition.log 2>&1 & partition=$$!; \
+	$(MAKE) final-operand_store || { wait $$partition; exit 1; }; \
+	$(MAKE) layout-checks || status=1; \
+	wait $$partition || status=1; \
+	tail -n 3 build/logs/signoff_bank_partition.log; \
+	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/operand_store \
+	  || status=1; \
+	exit $$status
 
 # the project's own checks on the final layouts of both levels
 layout-checks:
