@@ -100,7 +100,8 @@ signoff-all:
 # the project's own checks on the final layouts of both levels
 layout-checks:
 	scripts/run_checks.sh scan-shift-bank_partition scan-shift-operand_store scan-shift-fault flat-timing \
-	  clock-report cell-shares-operand_store utilization-bank_partition
+	  clock-report cell-shares-operand_store utilization-bank_partition cell-classes-bank_partition \
+	  cell-classes-operand_store
 
 signoff: signoff-all
 

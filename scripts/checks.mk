@@ -1,5 +1,5 @@
-# hold-buffer and SLVT shares of each level and of the flat design, and the partition's starting utilization,
-# read from the final layouts; included by the Makefile at the project root
+# hold-buffer and SLVT shares of each level and of the flat design, the partition's starting utilization and the
+# placed cells by class, read from the final layouts; included by the Makefile at the project root
 
 SHARES_DIR ?= build/shares
 SHARES_FLOW ?= $(or $(FLOW_WORK),build/flow)
@@ -41,6 +41,17 @@ utilization-bank_partition:
 	  $(addprefix --lef ,$(SHARES_LEFS_bank_partition)) --start $(UTILIZATION_START_PCT) \
 	  --tolerance $(UTILIZATION_TOLERANCE) --out $(SHARES_DIR)/utilization_bank_partition.txt
 
+# placed cells by class, checked against the netlist that each layout started from
+CLASSES_NETLIST_bank_partition ?= $(call shares_results,bank_partition)/1_2_yosys.v
+CLASSES_NETLIST_operand_store ?= $(call shares_results,operand_store)/1_2_yosys.v
+
+$(addprefix cell-classes-,$(SHARES_LEVELS)): cell-classes-%:
+	python3 scripts/cell_classes.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) \
+	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --out $(SHARES_DIR)/cell_classes_$*.txt
+
+cell-classes: $(addprefix cell-classes-,$(SHARES_LEVELS))
+
 shares-check: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition
 
-.PHONY: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition shares-check
+.PHONY: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition shares-check \
+  $(addprefix cell-classes-,$(SHARES_LEVELS)) cell-classes
