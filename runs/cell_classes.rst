@@ -1,0 +1,106 @@
+Placed cells by class
+=====================
+
+``scripts/cell_classes.py`` sorts every cell of a level's final layout into one class and checks the classes
+against the synthesized netlist that the layout started from. It reads the final DEF, its components and the head
+of every net, the LEF of the kit's cells, the SRAMs and the partition abstract, and the netlist, and writes a
+summary to ``build/shares/``. ``make cell-classes`` runs both levels, and ``make layout-checks`` includes them. The
+table of both levels, with the causes of the large classes, is in *Tapaculo-RF design plan*, section Placed cells.
+
+Classes
+-------
+
+A cell takes the first class whose rule it meets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - class
+     - rule
+   * - not counted
+     - LEF class ``BLOCK`` (SRAMs, partitions), ``CORE SPACER`` (fillers, and decaps by their master ``DECAP*``),
+       ``CORE WELLTAP`` or ``ENDCAP`` (tap and row-end cells, listed apart)
+   * - tie cells, clock gates
+     - master ``TIE*``, ``ICG*``
+   * - scan and plain flops
+     - master ``SDF*`` or ``DFF*``, whose name must be a flop of synthesis
+   * - hold buffers
+     - name ``holdN``, a buffer, inverter or delay cell
+   * - port buffers
+     - name ``inputN``, ``outputN`` or ``scan_input_buffer_N``, ``scan_output_buffer_N``, a buffer that reaches a
+       port, directly or through later repair buffers
+   * - clock tree buffers
+     - name ``clkbuf_*``, ``clkinv_*`` or ``sram_clock_buffer_N``, a buffer or inverter that drives a clock net
+   * - slew and load repair buffers
+     - name ``load_slewN``, ``max_capN``, ``max_lengthN``, ``wireN`` or ``fanoutN``
+   * - setup repair buffers
+     - name ``rebufferN`` or ``splitN``, which timing-driven placement and setup repair give
+   * - logic from synthesis
+     - name of a combinational cell of the netlist, with the same function at any size or threshold; the
+       response merge's OR4 may have become an OR3
+   * - logic made by the flow
+     - name ``remapN`` (cones rebuilt by setup repair), or ``NAME_east``, an OR2 split from the merge's OR4 ``NAME``
+
+A cell that meets no rule, or that differs from its synthesized cell, fails the check. The check also fails when a
+synthesized flop or clock gate is missing from the layout, and when synthesized gates other than buffers and
+inverters are gone without any rebuilt cones to replace them. Placed cells are counted without the tap and row-end
+cells, like the flow's stage report, and both give 33,927 (partition) and 30,011 (top).
+
+Results
+-------
+
+.. code-block:: text
+
+   make cell-classes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - layout
+     - placed cells, cell area (um²)
+     - against synthesis
+   * - ``bank_partition``, final of run R5
+     - 33,927, 5,681.7
+     - 8,191 flops and 115 clock gates of 8,191 and 115; 268 buffers and inverters and 667 gates removed, 1,269
+       rebuilt
+   * - ``operand_store``, final of run R10
+     - 30,011, 4,216.1
+     - 5,742 flops and 89 clock gates of 5,742 and 89; 194 buffers and inverters and 1 gate removed, 1,024 split
+       and 2 rebuilt
+   * - ``operand_store``, global route of run R12, committed settings
+     - 29,830, 4,205.5
+     - as the final, with 2,918 hold buffers
+
+All three pass (``4 passed, 0 failed``). The top's final layout of run R10 was classified before the build folder
+took the next top run, so its summary is not kept there.
+
+Failures on bad inputs
+----------------------
+
+Each run below used the top's global-route layout of run R12 or its netlist with one fault, and ended with make's
+exit status 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - input
+     - result
+   * - the DEF cut after 9 MB
+     - ``cannot be classified: ...: no END DESIGN line (truncated?)``
+   * - ``rebuffer10000`` renamed ``mysteryrebuffer10000`` in the DEF
+     - ``mysteryrebuffer10000 (INVx3_ASAP7_75t_R, CORE) fits no class``
+   * - the same in the components only
+     - ``net net10000 connects rebuffer10000, which is no component``
+   * - ``hold14742`` given the master ``NAND2x1_ASAP7_75t_R``
+     - ``hold14742 (NAND2x1_ASAP7_75t_R, CORE) fits no class``
+   * - the port ``req_wdata[470]`` taken off the net of ``input1000``
+     - ``input1000 (HB1xp67_ASAP7_75t_R, CORE) fits no class``
+   * - one flop's instance line taken out of the netlist
+     - ``... is a flop that synthesis did not make`` and ``5,742 flops placed, 5,741 synthesized``
+   * - the netlist's ``_19837_`` changed from NAND2 to NOR2
+     - ``_19837_ is a NAND2x1_ASAP7_75t_SL, but synthesis made it a NOR2x1_ASAP7_75t_L``
+   * - a netlist that does not exist, ``FLOW_HOME=/nonexistent``
+     - ``missing netlist ...``, ``missing LEF ...``
