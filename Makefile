@@ -11,6 +11,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/scan_shift.mk
 include tools/flat_timing.mk
+include tools/handoff.mk
+include scripts/handoff.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -30,6 +32,7 @@ help:
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
+	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 
 # rtl
 lint:
