@@ -4,7 +4,10 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone. Each case below was worked through the
 plan and shown to fail, and the plan was fixed. No limit was relaxed. R1 to R12 come from the first review and S1
-to S4 from a second review of the fixed plan. The last column names the test or run and says whether it passes;
+to S4 from a second review of the fixed plan. T1 to T4 come from a review, against the requirements and the plan
+alone, of a proposed change that asserted each reset asynchronously through a synchronizer built from flops with
+asynchronous set and reset. The review found the change unsafe (T2, T3), so it was withdrawn and the RTL checks
+wait for reset instead (see the plan, section Resets). The last column names the test or run and says whether it passes;
 the runs are recorded in ``runs/``.
 
 .. list-table::
@@ -135,3 +138,31 @@ the runs are recorded in ``runs/``.
      - high
      - ``req_ready`` is gated directly by the synchronized core reset as well as the run flag.
      - testbench run resets, ``req_ready`` checked in every reset cycle, passes
+   * - T1
+     - With asynchronous stages, the reset ports reach the stages' set and reset pins, and the plan gives no
+       recovery and removal constraint for them.
+     - medium
+     - Withdrawn with the change. The reset ports enter only the plain synchronizers' data pins, with a
+       one-period bound and no hold check in both modes.
+     - sign-off crossings and timing on the final netlist (gatesim and timing of the closing run)
+   * - T2
+     - A reset that falls shortly before an edge reaches some flops before that edge and others after it, so the
+       domain enters reset over two edges. A response may be delivered or lost depending on where it lands, and
+       zero-delay simulation cannot show it.
+     - medium
+     - The change was withdrawn. The reset is asserted by the synchronizer's clock edge and timed to every flop,
+       so the domain enters reset at one edge.
+     - sign-off timing of the synchronized reset in both modes
+   * - T3
+     - An asynchronously asserted reset that reaches an SRAM enable, a clock-gate enable or the load of a register
+       without reset can change inside that cell's setup window, writing an SRAM word that reset must keep or
+       clipping a gated clock.
+     - medium
+     - The change was withdrawn, for this reason.
+     - sign-off timing of the synchronized reset in both modes
+   * - T4
+     - A reset pulse shorter than the stages' minimum pulse width can leave a runt on the synchronized reset.
+     - low
+     - Withdrawn with the change. The plain synchronizer takes a short pulse as a full synchronous reset or not
+       at all, and the interface gives each reset's minimum length.
+     - testbench run resets at minimum length, passes

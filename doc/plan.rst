@@ -237,6 +237,15 @@ the synchronized reset synchronously, because the ASAP7 scan flops have no async
 the top's synchronized core reset. SRAM contents are not reset. The effects of each reset and the minimum lengths
 are specified in *Operand store interface*, section Resets.
 
+The reset is asserted by a clock edge, not asynchronously. An asynchronously asserted reset would reach the
+synchronous reset logic, the clock-gate enables, the SRAM enables and the loads of registers without reset at any
+point of the cycle, so at the edge nearest the port's fall some flops would take the reset and others their next
+state, and an SRAM word that reset must keep could be written. With the synchronizer the whole domain enters reset
+at one timed edge. From a random power-on state the outputs and the partitions' reset are therefore arbitrary for
+the first two edges after power-on, until the synchronizer has passed the reset. The RTL checks (assertions in the
+queue, the output FIFO, the partition and the merge) start only after reset has been seen at an edge, and the
+testbench judges no output before then.
+
 Scan and clock gating
 ---------------------
 
