@@ -152,10 +152,20 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 29,830, 30,626, 29,894
      - 4,206, 4,258, 4,235
+   * - R13
+     - operand_store
+     - gate-level runs from random starts
+     - +53.4 (flow)
+     - 0
+     - -
+     - -
+     - -
+     - 30,011
+     - 4,216
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
 ``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``, R9 ``r9_top_scan_and_hold.rst``, R10 ``r10_top_to_gds.rst``, R11
-``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``. The project's own checks on the routed layouts are
+``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``, R13 ``r13_reset_checks.rst``. The project's own checks on the routed layouts are
 recorded in ``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the
 runs are in ``runs/images``.
