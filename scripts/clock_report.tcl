@@ -72,7 +72,8 @@ proc group_line {name pins clock} {
 }
 
 set heading [format "%-24s %6s %8s %8s %8s %8s %9s" group sinks min mean max spread "late max"]
-set lines [list "clock report, corner $corner, flat (written by scripts/clock_report.tcl)" "" \
+set lines [list "clock report, corner $corner, flat (written by scripts/clock_report.tcl)" \
+  "netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_PARTITION_NETLIST)" "" \
   "core_clk arrival at each sink from the core_clk pin, ps" $heading]
 set core_arrivals {}
 set core_lates {}
@@ -104,6 +105,20 @@ lappend lines [format "%-24s %6d %8.1f %8s %8.1f %8.1f %9.1f" "all core_clk sink
 lappend lines "cfg_clk arrival, ps (informative)" $heading
 lassign [group_line "cfg_clk sinks" $cfg_sinks cfg_clk] line cfg_arrivals
 lappend lines $line ""
+
+# the top's clock at each partition's pin, where the partition's own tree starts
+lappend lines "core_clk arrival at each partition's clock pin, ps" \
+  [format "%-24s %8s %8s %8s" partition early late mean]
+foreach partition $partitions {
+  set window [sink_arrival [get_pins $partition/core_clk] core_clk]
+  if {$window eq ""} {
+    lappend failures "no clock arrival at $partition/core_clk"
+    continue
+  }
+  lassign $window early late
+  lappend lines [format "%-24s %8.1f %8.1f %8.1f" $partition $early $late [expr {($early + $late) / 2}]]
+}
+lappend lines ""
 
 # The port budgets count from the mean of every register flat, the top's own timing from its flops alone.
 proc mean {values} {
