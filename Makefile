@@ -13,6 +13,7 @@ include tools/scan_shift.mk
 include tools/flat_timing.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include scripts/integration.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -33,6 +34,7 @@ help:
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
+	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
 
 # rtl
 lint:
