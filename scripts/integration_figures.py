@@ -261,9 +261,9 @@ def read_signoff(folder, level, layout):
 
 
 # constraints
+# The SDC runs in a Tcl interpreter whose SDC commands only record what they set, so a command or an option that
+# the file adds and this reader does not know stops the generator.
 class ConstraintReader:
-    """Runs an SDC file in a Tcl interpreter whose SDC commands only record what they set."""
-
     def __init__(self, layout):
         self.ports = layout["pins"]
         self.clocks = {}
