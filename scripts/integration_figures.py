@@ -64,6 +64,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def shown(path):
+    relative = os.path.relpath(os.path.abspath(path))
+    return path if relative.startswith("..") else relative
+
+
 def base_name(port):
     return port.split("[")[0]
 
@@ -770,8 +775,8 @@ def main():
     for level in LEVELS:
         run = runs[level]
         scope = "whole run" if not run["report"].get("not_run") else "checks " + ", ".join(run["checks"])
-        rows.append([f"``{level}``", f"``{layouts[level]['path']}``", f"``{run['layout_digest'][:12]}``",
-                     f"``{run['folder']}``", f"{run['verdict']}, {scope}"])
+        rows.append([f"``{level}``", f"``{shown(layouts[level]['path'])}``", f"``{run['layout_digest'][:12]}``",
+                     f"``{shown(run['folder'])}``", f"{run['verdict']}, {scope}"])
     source_lines = table(rows, ["level", "layout", "SHA-256 of the layout", "sign-off run", "verdict"],
                          [14, 32, 14, 22, 18])
     source_lines += [f"The clock tables come from the flat clock report (``scripts/clock_report.tcl``) on both "
@@ -807,7 +812,7 @@ def main():
         rows.append([label, f"{power:.1f}", f"{figures['leakage_power_mw']:.2f}",
                      f"{power / ss_volts:.0f}"])
     lines += part("supply-current", table(rows, ["power of", f"workload power (mW, {top_run['power_corner']})",
-                                                 f"of which leakage (mW, {top_run['power_corner']})",
+                                                 f"leakage of the level's own cells (mW, {top_run['power_corner']})",
                                                  f"current per rail at {ss_volts:g} V (mA)"], [34, 22, 22, 22]) + [
         f"The workload power is that of the sign-off runs above (run ``{top_run['power_run']}``, mode "
         f"``{top_run['power_mode']}``, corner {top_run['power_corner']}), and the current is that power drawn "
@@ -826,8 +831,11 @@ def main():
     share = sum(limits[level]["limits"]["ir_drop_pct"] for level in LEVELS)
     for net in sorted(total):
         rows.append(["whole block", f"``{net}``", f"{share:.1f}", f"{total[net]:.2f}", f"{share - total[net]:.2f}"])
-    lines += part("ir-drop", table(rows, ["level", "rail", "share (%)", "static drop (%)", "left (%)"],
-                                   [34, 10, 14, 24, 18]))
+    ir_lines = table(rows, ["level", "rail", "share (%)", "static drop (%)", "left (%)"], [34, 10, 14, 24, 18])
+    if any(share - drop < 0 for drop in total.values()):
+        ir_lines += ["A negative figure is a drop over the share, so on these layouts the block does not meet the "
+                     "specification's limit of 2.5% per rail.", ""]
+    lines += part("ir-drop", ir_lines)
 
     # conditions
     rows = []
