@@ -29,7 +29,7 @@ define flow_make
 endef
 
 flow_scripts = $(wildcard $(FLOW_ROOT)/flow/$(1)/*) $(wildcard $(FLOW_ROOT)/flow/common/*) \
-  $(wildcard $(FLOW_ROOT)/tools/layout_$(1).*)
+  $(wildcard $(FLOW_ROOT)/tools/layout_$(1).* $(FLOW_ROOT)/tools/layout_$(1)_*)
 
 # inputs named as the including Makefile names them, so that its own rules can make them
 flow_relative = $(patsubst $(CURDIR)/%,%,$(1))
