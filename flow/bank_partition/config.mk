@@ -4,6 +4,8 @@ export PLATFORM = asap7
 PARTITION_FLOW = $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT = $(abspath $(PARTITION_FLOW)/../..)
 
+include $(PROJECT_ROOT)/tools/layout_bank_partition.mk
+
 # inputs
 export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/bank_partition/synth.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bank_partition.func.sdc
@@ -58,9 +60,15 @@ export POST_CTS_TCL = $(PARTITION_FLOW)/cts_post.tcl
 export PARTITION_SDC = $(SDC_FILE)
 
 # repair
-# Hold is repaired at the fast corner to 5 ps beyond the 8 ps uncertainty. A margin of 10 ps took 6,000 hold buffers
-# after the tree, against 3,700 at 5 ps, most of them on the scan paths.
+# Hold is repaired at the fast corner to 5 ps beyond the 8 ps uncertainty, at the ends that miss only (see the
+# router's settings). A margin of 10 ps took 6,000 hold buffers after the tree, against 3,700 at 5 ps, most of them
+# on the scan paths.
 export HOLD_SLACK_MARGIN = 5
+
+# Without a setup margin the worst input path into the conflict compare ended 11 ps shorter once hold was no longer
+# padded (13.6 ps at the final report, 19.8 ps at sign-off). The margin after the tree and at global route keeps the
+# final setup slack where it was.
+export SETUP_SLACK_MARGIN = 12
 
 # Slews met their limit on the estimates by a few picoseconds and missed it by up to 10 ps once routed, so repair
 # keeps a tenth of the limit in hand.
@@ -70,6 +78,11 @@ export SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/grt_post.tcl
+
+# The routed database is repaired to 6 ps, because sign-off read hold 0.8 ps below the flow at a margin of 5.5 ps,
+# and the partition must keep the 4.7 ps that it had before the ends that meet were left unpadded.
+export POST_DETAIL_ROUTE_TCL = $(PARTITION_FLOW)/eco.tcl
+export ECO_HOLD_SLACK_MARGIN = 6
 
 # antennas
 # ASAP7 has no antenna rules, so one round each finds nothing and costs little.

@@ -69,6 +69,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold
+source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper
 detailed_placement
 global_connect
