@@ -152,10 +152,21 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 29,830, 30,626, 29,894
      - 4,206, 4,258, 4,235
+   * - R13p
+     - bank_partition
+     - GDS, sign-off timing
+     - +25.0
+     - 0
+     - +6.0
+     - 78
+     - 0 (router)
+     - 33,298
+     - 5,619
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
-``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``, R9 ``r9_top_scan_and_hold.rst``, R10 ``r10_top_to_gds.rst``, R11
-``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``. The project's own checks on the routed layouts are
-recorded in ``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the
-runs are in ``runs/images``.
+``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``, R9 ``r9_top_scan_and_hold.rst``, R10
+``r10_top_to_gds.rst``, R11 ``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``, R13p
+``r13p_partition_hold_repair.rst``. The project's own checks on the routed layouts are recorded in
+``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the runs are in
+``runs/images``.
