@@ -30,6 +30,7 @@ help:
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
+	@echo "make ir-check        the top's static drop with the macros' current spread, after the top's sign-off run"
 
 # rtl
 lint:

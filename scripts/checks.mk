@@ -44,3 +44,40 @@ utilization-bank_partition:
 shares-check: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition
 
 .PHONY: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition shares-check
+
+# static drop of the top with each partition's current where its own analysis draws it
+# The sign-off command loads a macro at the mean place of its pin shapes, which sets a partition's whole current on
+# the middles of its M6 straps. This check spreads it over the straps as the partition's own run found it, and
+# each descriptor SRAM's evenly along its rails, on the layout, power and resistances of the sign-off run.
+IR_DIR ?= build/ir
+IR_SIGNOFF_TOP ?= build/signoff/operand_store
+IR_SIGNOFF_PARTITION ?= build/signoff/bank_partition
+IR_LIMIT_PCT ?= 1.5
+IR_LOAD ?= spread
+# Sheet resistances are the extraction settings' ohms per um at each layer's least width, with M8 and M9 at M7's,
+# and cut resistances are per cut, as the sign-off run takes them.
+IR_OHMS = M1=1.268,M2=0.832,M3=0.654,M4=0.487,M5=0.463,M6=0.380,M7=0.401,M8=0.401,M9=0.401,V1=17.2,V2=17.2,V3=17.2,V4=11.8,V5=11.8,V6=8.2,V7=8.2,V8=6.3
+IR_NETS = VDD VSS
+ir_volts_VDD = 0.7
+ir_volts_VSS = 0
+
+$(addprefix ir-,$(IR_NETS)): ir-%:
+	mkdir -p $(IR_DIR)/$(IR_LOAD)
+	rm -f $(IR_DIR)/$(IR_LOAD)/$*.summary.txt
+	IR_NET=$* IR_OUT=$(IR_DIR)/$(IR_LOAD) IR_LOAD=$(IR_LOAD) IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_OHMS=$(IR_OHMS) \
+	  IR_SUPPLY_V=$(ir_volts_VDD) \
+	  IR_LAYOUT=$(IR_SIGNOFF_TOP)/layout/final.odb IR_POWER=$(IR_SIGNOFF_TOP)/power/instances.tsv \
+	  IR_PARTITION_REPORT=$(IR_SIGNOFF_PARTITION)/report.json IR_PARTITION_IR=$(IR_SIGNOFF_PARTITION)/ir \
+	  IR_MACRO_MW="fakeram7_64x28 1.0" IR_SPREAD_MACROS=fakeram7_64x28 \
+	  $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/ir_spread.tcl > $(IR_DIR)/$(IR_LOAD)/$*.log 2>&1; \
+	  status=$$?; \
+	  test -s $(IR_DIR)/$(IR_LOAD)/$*.summary.txt || { tail -n 20 $(IR_DIR)/$(IR_LOAD)/$*.log; exit 1; }; \
+	  cat $(IR_DIR)/$(IR_LOAD)/$*.summary.txt; \
+	  python3 scripts/ir_summary.py $(IR_DIR)/$(IR_LOAD) --net $* --volts $(ir_volts_$*) \
+	    --def $(IR_SIGNOFF_TOP)/layout/final.def --ohms $(IR_OHMS) --pin-width M6=0.288 --pin-width M4=0.096 \
+	    --partition-size 188.352,104.76 --out $(IR_DIR)/$(IR_LOAD)/$*.layers.txt > /dev/null || exit 1; \
+	  exit $$status
+
+ir-check: $(addprefix ir-,$(IR_NETS))
+
+.PHONY: $(addprefix ir-,$(IR_NETS)) ir-check
