@@ -30,5 +30,10 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 
 # descriptor SRAMs, whose M4 supply pins the M5 straps cross
-define_pdn_grid -name descriptor -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {2 2 2 2}
+# Over the SRAMs the M5 straps are wide and close, so that each crossing of the arm's M6 straps takes a via of seven
+# cuts. The core grid's 0.12 um straps take two, too few for the SRAMs' current. The halo is half the 1.97 um gap
+# between the SRAMs, because where two halos overlapped the north SRAM's lowest VSS rail got no via.
+define_pdn_grid -name descriptor -macro -cells fakeram7_64x28 -voltage_domains CORE -halo {1 1 1 1}
+add_pdn_stripe -grid descriptor -layer M5 -width 0.408 -spacing 0.132 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid descriptor -layers {M4 M5}
+add_pdn_connect -grid descriptor -layers {M5 M6}
