@@ -121,8 +121,9 @@ the runs are recorded in ``runs/``.
      - None needed in the limits. At the top, the sign-off power and IR-drop checks add each hardened partition's
        power as measured in its own run, unless the configuration names another figure, and the project names
        none. Each partition then loads the mesh at its M6 supply pins.
-     - the top's IR-drop check ran with the partitions' own power (R11) and fails at 4.1% inside a partition,
-       where the top's grid joins the partition's supply (open)
+     - the top's IR-drop check runs with the partitions' own power (R11 to R13), but sets each partition's
+       current at the middles of its straps; with it spread as the partition draws it, 0.60% (R13, ``make
+       ir-check``)
    * - S3
      - A core reset of three ``cfg_clk`` periods can end before the old control request level clears, so the core
        repeats the last write after the reset.

@@ -613,6 +613,85 @@ The macro loads are 3 mW for each 256x64 SRAM, 8 x 3 = 24 mW in a partition and 
 activity, as a load at its supply pins, because the specification's limits for the top give macro power for the 64x28
 SRAMs only.
 
+Grid over the partitions
+------------------------
+
+A partition draws 59.2 mW on the workload (run R8), 84.5 mA on each rail at 0.7 V, over 188.352 x 104.76 um. That
+is a mean of 4.3 uA/um², and the partition's own analysis shows up to five times the mean under its SRAMs, along
+the outer long edge. The top's share of 1.5% is 10.5 mV from the M9 supply pins to the partition's M6 straps. The
+top carries no signal over the partitions on M7, so a macro grid puts M7 straps there at half the pitch of the arm,
+and the M8 straps of the mesh run at 10.8 um. The vias are the kit's cut pitches above M6 (0.078 um on V6 and V7,
+0.114 um on V8).
+
+A strap that collects current J from a band of its own pitch p, between feeds a distance s apart, drops
+r J p s² / 8 at the middle, with r the resistance per um of its width. The table gives that drop at the mean
+current density, for the grid of run R11 and for the present one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 22 18 18
+
+   * - layer
+     - width (um)
+     - ohm per um
+     - pitch over partition, fed every
+     - drop, R11 (mV)
+     - drop, now (mV)
+   * - M6 (partition pins)
+     - 0.288
+     - 1.32
+     - 5.4, by M7
+     - 0.45 (feeds 10.8)
+     - 0.11 (feeds 5.4)
+   * - M7
+     - 0.544
+     - 0.74
+     - 5.4 (was 10.8), by M8
+     - 1.99 (feeds 21.6)
+     - 0.25 (feeds 10.8)
+   * - M8
+     - 1.6
+     - 0.25
+     - 10.8 (was 21.6), by M9
+     - 1.36
+     - 0.68
+   * - V6, V7, V8
+     - 28, 147 and 196 cuts
+     -
+     - one array at each crossing
+     - 0.11
+     - 0.06
+   * - sum
+     -
+     -
+     -
+     - 3.9
+     - 1.1
+
+Under the SRAMs the drop is two to three times the sum. The grid of R11 would therefore drop about 10 mV, the
+whole share, and the present grid about 3 mV. The analysis of the present grid gives 3.1 mV on VDD and 4.2 mV on
+VSS (0.44% and 0.60%, runs R12 and R13), at the east ends of the partitions' straps, where the last M7 strap stands 2.9 um
+from the partition's edge.
+
+The sign-off command's analysis places a macro's whole current at the mean place of its pin shapes, tied to the
+middle of each shape. For a partition that puts 4.45 mA at the middle of each of its 19 M6 straps, a load that no
+grid over the partition can spread, and the command reads 4.1% there (R11). The project's own check (``make
+ir-check``) runs the same analysis with each partition's current spread over its straps as the partition's own
+analysis draws it through its M5 to M6 vias, and a descriptor SRAM's current spread evenly along its M4 rails.
+
+Descriptor SRAMs
+----------------
+
+A descriptor SRAM draws 3.8 mW with the specification's 1 mW, 5.5 mA on each rail, through eight M4 rails of
+14.4 um. The core grid's 0.12 um M5 straps cross them every 5.4 um and reach the arm's M6 straps through vias of
+two cuts, which carried up to 1.3 mA each. The SRAMs' own grid therefore crosses their rails with 0.408 um M5
+straps every 1.08 um, whose vias to M6 have seven cuts, and its halo of 1 um keeps the two SRAMs' grids apart. With
+the current spread along the rails the drop at the SRAMs falls from 14.5 to 11.2 mV (R13), and the command, which
+loads each SRAM at the middles of its rails, reads 14.8 mV. Both are above the top's share of 10.5 mV. The rest of
+the drop lies in the vias from M5 to M8 near the SRAMs, which lead to the only two M7 straps of each supply over
+them. More vias there need M7 or M6 straps over the SRAMs, where M6 is the only layer free for the arm's east-west
+wires, and that is open.
+
 Verification
 ============
 

@@ -142,9 +142,29 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 0
      - 30,011
      - 4,216
+   * - R12
+     - operand_store
+     - GDS, ir
+     - +47.3 (flow)
+     - 0
+     - +9.9 (flow)
+     - 155 (57)
+     - 0 (router)
+     - -
+     - -
+   * - R13
+     - operand_store
+     - GDS, ir, routing
+     - +28.7 (flow)
+     - 0
+     - +8.7 (flow)
+     - 104 (42)
+     - 0 (router)
+     - -
+     - -
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
 ``r7_top_from_commit.rst``, R8 ``r8_partition_signoff.rst``, R9 ``r9_top_scan_and_hold.rst``, R10 ``r10_top_to_gds.rst``, R11
-``r11_top_signoff.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
+``r11_top_signoff.rst``, R12 ``r12_top_partition_grid.rst``, R13 ``r13_top_sram_grid.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
 ``flat_timing.rst`` and ``cell_shares.rst``. Pictures of the runs are in ``runs/images``.
