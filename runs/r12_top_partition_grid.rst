@@ -71,6 +71,9 @@ straps, 10.8 um apart, along 0.288 um M6 straps, through two-cut V5 vias from th
 The higher overflow after repair lies at the west end of the arm and at the channel, where R10 had its own, and
 detailed routing cleared it.
 
+The check stops with an error on a missing input and on a cut-off segment file, and its summary on an unreadable
+row, both seen once on such inputs.
+
 A first run of the two checks (``build/signoff/ir_1``) on the same layout read the SRAMs alone: with no
 sign-off run of the partition under ``build/signoff``, the command loaded the partitions with nothing, and said so
 nowhere in the ``ir`` check. The run above had the partition's R8 report in place.
