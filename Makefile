@@ -35,6 +35,7 @@ help:
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
+	@echo "make ir-check        the top's static drop with the macros' current spread, after the top's sign-off run"
 
 # rtl
 lint:
