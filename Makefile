@@ -95,7 +95,7 @@ floorplan-check: def-bank_partition
 
 # every level from a clean checkout to GDS and the sign-off command, with the project's own checks
 # The partition's sign-off run goes on beside the top's layout, and the top's run waits for it, since the top's
-# levels check reads it. Both levels are judged even when one fails, and the target fails if any step did. The runs
+# levels check reads it. The top's own IR check reads the top's run. Both levels are judged even when one fails, and the target fails if any step did. The runs
 # record their figures in runs/signoff.csv, which is committed after a run that moved them.
 SIGNOFF_RECORD ?= --record
 
@@ -113,6 +113,7 @@ signoff-all:
 	tail -n 3 build/logs/signoff_bank_partition.log; \
 	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/operand_store \
 	  || status=1; \
+	$(MAKE) ir-check || status=1; \
 	exit $$status
 
 # the project's own checks on the final layouts of both levels
