@@ -31,6 +31,20 @@ The RTL is frozen at its state in commit 684b4d1, and with it the outlines:
 From the freeze on, a change to ``rtl/`` needs a reason from a report, a review case or a failing test, and its
 commit names that reason. The outlines change only with the RTL.
 
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - commit
+     - change
+     - reason
+   * - b682b65
+     - the RTL checks of the queue, output FIFO, partition and merge start once reset has been seen at an edge;
+       the netlists are unchanged
+     - the top's gate-level runs from random starts (run R11, gatesim), see Resets
+
 Levels and names
 ================
 
