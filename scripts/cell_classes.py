@@ -277,7 +277,14 @@ def classify(components, nets, macros, synthesized):
         elif name in synthesized:
             label = "logic"
             source = family(synthesized[name])
-            split = source == "OR4" and function == "OR3" and f"{name}_east" in components
+            # The east OR2 of a split merge may itself be rebuilt by setup repair, which then drives the OR3's
+            # last input through cells of its own.
+            east_driver = next((net_driver.get(net) for net in inputs[name]
+                                if (name, "C") in nets[net]["pins"]), None)
+            made_by_flow = east_driver is not None and (
+                east_driver == f"{name}_east"
+                or any(rule.fullmatch(east_driver) for rule in (REPAIR_TIMING, REPAIR_DESIGN, REMAP, HOLD)))
+            split = source == "OR4" and function == "OR3" and (f"{name}_east" in components or made_by_flow)
             if FLOP.match(synthesized[name]) or synthesized[name].startswith(("ICG", "TIE")):
                 problems.append(f"{name} ({master}) was a {synthesized[name]} in synthesis")
             elif source != function and not split:
