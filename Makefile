@@ -13,6 +13,7 @@ include tools/scan_shift.mk
 include tools/flat_timing.mk
 include tools/handoff.mk
 include scripts/handoff.mk
+include scripts/pictures.mk
 include scripts/integration.mk
 
 LEVELS := bank_partition operand_store
@@ -34,6 +35,7 @@ help:
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
+	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
 	@echo "make ir-check        the top's static drop with the macros' current spread, after the top's sign-off run"
 
