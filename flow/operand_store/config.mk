@@ -41,7 +41,8 @@ export POST_PDN_TCL = $(TOP_FLOW)/pin_place.tcl
 
 # placement
 # Port buffers are LVT, to leave the SLVT share to timing repair.
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER_CELL)
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -31,6 +31,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ports that lost their buffer
+# Setup repair may drive a critical load straight from an input port and take the port's buffer away, as it did
+# for pt_in_valid and a pass-through clock gate. Every port must meet a buffer first, so such loads, and the loads
+# of an output driven by logic, get a port buffer again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  set logic_driver 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|HB\d|INV)} [$master getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set logic_driver 1
+    } else {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads]} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $loads -buffer_name port_buffer \
+      -net_name port_buffer
+  } elseif {[$bterm getIoType] eq "OUTPUT" && $logic_driver} {
+    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name port_buffer
+  } else {
+    continue
+  }
+  puts "port buffer restored at [$bterm getName]"
+  incr port_buffers
+}
+puts "routed database repair: $port_buffers port buffers restored"
+
 global_route -start_incremental
 # Sign-off takes each corner's own mean clock arrival for the port budgets, where the flow has one reference pin
 # for both corners. That put one control input 0.2 ps short of hold at sign-off where the flow saw +3.1 ps, so
