@@ -31,9 +31,13 @@ help:
 	@echo "make synth           synthesis of both levels"
 	@echo "make place-LEVEL     floorplan and global placement"
 	@echo "make grt-LEVEL       global route"
+	@echo "make final-LEVEL     the level to GDS, with its final reports"
+	@echo "make equiv           equivalence of both levels' netlists with the RTL"
+	@echo "make function-LEVEL  the sign-off command's function checks of one level"
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
+	@echo "make layout-checks   the project's own checks on both final layouts"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
@@ -71,6 +75,9 @@ SIGNOFF_JOBS ?= 8
 
 signoff-lock:
 	signoff lock
+
+bench:
+	signoff run signoff/operand_store.toml --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_operand_store
 
 function-operand_store:
 	signoff run signoff/operand_store.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
@@ -133,6 +140,6 @@ CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_p
 test:
 	scripts/run_checks.sh $(CHECKS)
 
-.PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock function-operand_store \
+.PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock bench function-operand_store \
   function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all \
   layout-checks

@@ -21,3 +21,7 @@ with the partition's routed views (``PARTITION_VIEWS``).
      - ``make picture-operand_store LAYOUT_STAGE=6_final PICTURE_WIDTH=800 PARTITION_VIEWS=VIEWS``, from run R10
    * - ``bank_partition_final.png``
      - ``make -f flow/flow.mk picture-bank_partition LAYOUT_STAGE=6_final PICTURE_WIDTH=1000``, from run R5
+   * - ``operand_store_gds.png``
+     - ``make picture-gds`` after ``make handoff``, from the top's hand-off GDS with the four partitions merged in, of
+       run R18: partition and die outlines white, SRAM outlines pale (the kit's SRAMs are abstracts), placed cells
+       teal, M2 and M3 blue-grey, M4 and M5 yellow, M6 purple, M7 red; supply straps left out
