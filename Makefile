@@ -122,7 +122,7 @@ signoff-all:
 	tail -n 3 build/logs/signoff_bank_partition.log; \
 	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/operand_store \
 	  || status=1; \
-	$(MAKE) ir-check || status=1; \
+	$(MAKE) -k ir-check || status=1; \
 	exit $$status
 
 # the project's own checks on the final layouts of both levels

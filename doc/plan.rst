@@ -355,8 +355,8 @@ Placed cells
 
 The first estimate of 26,000 cells a partition and 17,000 at the top, about 121,000 placed, counted the cells of the
 function. The layout adds buffers for the clock trees, the ports, hold and the long wires of the arm. The table
-gives every placed cell by class in the final layouts of run R5 (partition) and run R10 (top), as ``make
-cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
+gives every placed cell by class in the final layouts of the closing build (run R18), as ``make cell-classes``
+counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -368,20 +368,20 @@ cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros ar
      - flat, cells
      - share of flat
    * - logic from synthesis
-     - 13,844 (1,555.4)
-     - 8,104 (586.7)
-     - 63,480
-     - 38.3%
+     - 13,137 (1,472.9)
+     - 7,976 (576.8)
+     - 60,524
+     - 37.0%
    * - logic made by the flow (rebuilt cones, split merge)
-     - 1,269 (145.4)
-     - 1,026 (100.0)
-     - 6,102
-     - 3.7%
+     - 2,221 (256.0)
+     - 1,200 (114.2)
+     - 10,084
+     - 6.2%
    * - scan flops
-     - 8,191 (2,996.9)
-     - 5,742 (2,108.8)
+     - 8,191 (2,997.0)
+     - 5,742 (2,108.4)
      - 38,506
-     - 23.2%
+     - 23.6%
    * - clock gates
      - 115 (31.9)
      - 89 (24.7)
@@ -394,33 +394,33 @@ cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros ar
      - 0.0%
    * - clock tree buffers
      - 500 (131.2)
-     - 307 (60.6)
-     - 2,307
+     - 316 (63.5)
+     - 2,316
      - 1.4%
    * - port buffers
-     - 2,250 (180.2)
-     - 2,665 (184.6)
-     - 11,665
-     - 7.0%
+     - 2,250 (177.8)
+     - 2,618 (181.4)
+     - 11,618
+     - 7.1%
    * - hold buffers
-     - 5,001 (389.8)
-     - 3,099 (246.5)
-     - 23,103
-     - 13.9%
+     - 3,988 (304.2)
+     - 3,139 (249.9)
+     - 19,091
+     - 11.7%
    * - setup repair buffers
-     - 2,744 (249.6)
-     - 8,223 (815.2)
-     - 19,199
-     - 11.6%
+     - 2,882 (247.0)
+     - 8,026 (737.3)
+     - 19,554
+     - 12.0%
    * - slew and load repair buffers
-     - 13 (1.4)
-     - 746 (88.8)
-     - 798
-     - 0.5%
+     - 14 (1.4)
+     - 1,068 (125.1)
+     - 1,124
+     - 0.7%
    * - placed cells
-     - 33,927 (5,681.7)
-     - 30,011 (4,216.1)
-     - 165,719
+     - 33,298 (5,619.4)
+     - 30,184 (4,181.7)
+     - 163,376
      - 100%
    * - tap and row-end cells, not counted
      - 1,195 (34.8)
@@ -429,37 +429,38 @@ cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros ar
      -
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
-Setup repair rebuilt cones of logic in the partition (1,269 new cells for 667 gates and 268 buffers and inverters
-of synthesis), and the top's response merge splits each of its 1,024 OR4 into an OR2 and an OR3. A level then has
-23,419 (partition) and 14,971 (top) cells of the function against 23,086 and 14,131 synthesized, so the function
-comes to 108,647 cells flat, 12,353 fewer than the estimate.
+Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
+into an OR2 and an OR3. A level then has 23,664 (partition) and 15,017 (top) cells of the function against
+23,086 and 14,131 synthesized, so the function comes to 109,673 cells flat, 11,327 fewer than the
+estimate.
 
-The difference from the estimate lies in the 57,072 buffers of the layout, 34% of the placed cells, for which the
-estimate had no allowance:
+The difference from the estimate lies in the 53,703 buffers of the layout, 33% of the placed cells, for which
+the estimate had no allowance:
 
-* Hold buffers (23,103) repair hold at FF. In the partition 2,884 of the 5,001 sit on scan paths, from a flop's
-  output straight into the next flop's scan input across clock leaves, and 1,909 behind the inputs, whose minimum
-  delay is 0. At the top 2,562 of the 2,918 at global route sit behind the inputs. The partition's repair at global
-  route added 923 buffers for 131 ends that missed, because it also pads ends that meet narrowly, which the top's
-  repair no longer does.
-* Setup repair buffers (19,199) are mostly the top's. There, 4,560 sit on the request fan-out and 2,073 on the
-  merged read data. Each of the 1,201 request bits that all partitions share (write, banks, rows and data) leaves
-  its dispatch flop at the west end as one tree with a branch to the facing pins of NW and SW and one to those of
-  NE and SE, which lie at the mirrored position. A tree spans 290 um on average from the flop to its farthest pin,
-  with 419 um of routed wire, and carries 5.2 cells: 3.8 setup repair buffers, 0.5 slew repair buffers, 0.9
-  inverters of synthesis behind the flop's inverted output and a few hold buffers. The request must arrive at the
-  partition pins 600 ps after the clock, which leaves about 500 ps from the dispatch flop's clock. The final
-  layout meets it by 150 ps or more. Buffered for slew and load alone, the top missed setup at 199 ends by up to
-  352 ps (the worst at a request row pin), and setup repair brought the count back to the same number of repair
-  buffers (run R12). The merged read data cross 200 um from the OR2 of the east pair to their OR3 with 2.1
-  repeaters a bit and meet setup by 93 ps or more.
-* Port buffers (11,665) isolate every signal port of both levels, so that the partition's timing views and the
-  top's port budgets hold whatever drives and loads them.
-* Clock tree buffers (2,307) and slew and load repair buffers (798) are small.
+* Hold buffers (19,091) repair hold at FF. Most sit on scan paths, from a flop's output
+  straight into the next flop's scan input across clock leaves, and behind the inputs, whose minimum delay is 0.
+  Both levels repair only the ends that miss, with a repair of the routed database for what extraction moves. In
+  the partition that took the hold buffers from 5,001 to 3,988 (run R14), where the stock repair also padded ends
+  that met narrowly.
+* Setup repair buffers (19,554) are mostly the top's. There, about 4,600 sit on the
+  request fan-out and 2,100 on the merged read data (counted on the layout of run R10). Each of the 1,201 request
+  bits that all partitions share (write, banks, rows and data) leaves its dispatch flop at the west end as one tree
+  with a branch to the facing pins of NW and SW and one to those of NE and SE, which lie at the mirrored position.
+  A tree spans 290 um on average from the flop to its farthest pin, with 419 um of routed wire, and carries 5.2
+  cells: 3.8 setup repair buffers, 0.5 slew repair buffers, 0.9 inverters of synthesis behind the flop's inverted
+  output and a few hold buffers. The request must arrive at the partition pins 600 ps after the clock, which leaves
+  about 500 ps from the dispatch flop's clock. Buffered for slew and load alone, the top missed setup at 199 ends by
+  up to 352 ps (the worst at a request row pin), and setup repair brought the count back to the same number of
+  repair buffers (run R12). The merged read data cross 200 um from the OR2 of the east pair to their OR3 with 2.1
+  repeaters a bit.
+* Port buffers (11,618) isolate every signal port of both levels, so that the partition's
+  timing views and the top's port budgets hold whatever drives and loads them.
+* Clock tree buffers (2,316) and slew and load repair buffers
+  (1,124) are small.
 
-The planned size is therefore about 166,000 placed cells: 33,900 a partition and 30,000 at the top, of which
-108,600 are cells of the function and 57,100 buffers of the layout. The partition's hold buffers are the one class
-that its flow makes larger than its ends ask for, by the padding at global route.
+The planned size is therefore about 163,000 placed cells: 33,300 a partition and 30,200 at the
+top, of which 109,700 are cells of the function and 53,700 buffers of the layout. No class is padded
+beyond what its ends ask for.
 
 Floorplan
 =========

@@ -2,15 +2,31 @@ name,figure,value
 bank_partition,bench_access_rate_pct,100
 bank_partition,bench_cycles,3412
 bank_partition,bench_read_latency_cycles,7
-bank_partition,cell_area_um2,5681.72
+bank_partition,cell_area_um2,5619.37
 bank_partition,core_area_um2,10858.7
 bank_partition,die_area_um2,19731.8
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,0.004702
+bank_partition,hold_slack_ns,0.0049
 bank_partition,period_ns,1
-bank_partition,power_mw,59.175
-bank_partition,setup_slack_ns,0.031585
+bank_partition,power_mw,59.0321
+bank_partition,setup_slack_ns,0.031674
 bank_partition,synth_cells,23086
 bank_partition,timed_endpoints,36246
-bank_partition,wire_length_um,373461
+bank_partition,wire_length_um,373575
+operand_store,bench_access_rate_pct,100
+operand_store,bench_cycles,3412
+operand_store,bench_read_latency_cycles,7
+operand_store,cell_area_um2,4181.66
+operand_store,core_area_um2,116491
+operand_store,die_area_um2,117983
+operand_store,excepted_endpoints,1280
+operand_store,exceptions,14
+operand_store,hold_slack_ns,0.006593
+operand_store,max_delays_ns,11
+operand_store,period_ns,1
+operand_store,power_mw,266.302
+operand_store,setup_slack_ns,0.069395
+operand_store,synth_cells,14131
+operand_store,timed_endpoints,35838
+operand_store,wire_length_um,1.27947e+06
