@@ -38,6 +38,7 @@ help:
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make layout-checks   the project's own checks on both final layouts"
+	@echo "make cell-classes    placed cells of both levels by class"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
