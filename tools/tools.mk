@@ -32,7 +32,7 @@ build/synth/%/synth.v: build/synth/%.inputs
 # reference free, so an x that the netlist does not match fails the check, and the findings printed above tell where.
 EQCHECK_BOXES_operand_store = --blackbox bank_partition
 
-build/eqcheck/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
+build/equivalence/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
 	cp build/synth/$*/synth.v $(@D)/in/synth.v
@@ -47,7 +47,7 @@ build/eqcheck/%/passed: build/synth/%/synth.v tools/eqcheck/%.yaml
 	  grep -h 'Verdict' eqcheck.out; test $$status -eq 0
 	touch $@
 
-.NOTINTERMEDIATE: build/synth/%/synth.v build/synth/%.inputs
+.NOTINTERMEDIATE: build/synth/%/synth.v build/synth/%.inputs build/equivalence/%/passed
 .PHONY: FORCE
 
 # every program that the checks call must be installed
