@@ -69,7 +69,7 @@ xcheck:
 # synthesis and equivalence of both levels
 synth: $(foreach level,$(LEVELS),build/synth/$(level)/synth.v)
 
-equiv: $(foreach level,$(LEVELS),build/eqcheck/$(level)/passed)
+equiv: $(foreach level,$(LEVELS),build/equivalence/$(level)/passed)
 
 # sign-off command, by group
 SIGNOFF_JOBS ?= 8
