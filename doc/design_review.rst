@@ -145,7 +145,7 @@ the runs are recorded in ``runs/``.
      - medium
      - Withdrawn with the change. The reset ports enter only the plain synchronizers' data pins, with a
        one-period bound and no hold check in both modes.
-     - sign-off crossings and timing on the final netlist (gatesim and timing of the closing run)
+     - sign-off crossings and timing, run R18, pass
    * - T2
      - A reset that falls shortly before an edge reaches some flops before that edge and others after it, so the
        domain enters reset over two edges. A response may be delivered or lost depending on where it lands, and
@@ -153,14 +153,14 @@ the runs are recorded in ``runs/``.
      - medium
      - The change was withdrawn. The reset is asserted by the synchronizer's clock edge and timed to every flop,
        so the domain enters reset at one edge.
-     - sign-off timing of the synchronized reset in both modes
+     - sign-off timing of the synchronized reset in both modes, run R18, passes
    * - T3
      - An asynchronously asserted reset that reaches an SRAM enable, a clock-gate enable or the load of a register
        without reset can change inside that cell's setup window, writing an SRAM word that reset must keep or
        clipping a gated clock.
      - medium
      - The change was withdrawn, for this reason.
-     - sign-off timing of the synchronized reset in both modes
+     - sign-off timing of the synchronized reset in both modes, run R18, passes
    * - T4
      - A reset pulse shorter than the stages' minimum pulse width can leave a runt on the synchronized reset.
      - low
