@@ -45,6 +45,13 @@ Changes since the freeze:
        the netlists are unchanged
      - the top's gate-level runs from random starts (run R11, gatesim), see Resets
 
+The release build (runs R18 and R19, commit c63e639) has these outlines, the placed size of section Placed cells
+(163,376 cells) and the margins of the README's table of targets. Both levels were built from an empty build folder
+and judged by the sign-off command in whole and release runs, with the project's layout checks. The partition is
+signed off; the top's static IR drop is not met (2.11% and 2.17% against 1.5% in the sign-off command, 1.59% at the
+descriptor SRAMs in the project's own check), so the top is not signed off. Not run: a DRC of the die's other
+windows than the 248 the command draws, and timing of the SRAMs with other than their typical views.
+
 Levels and names
 ================
 
