@@ -50,13 +50,13 @@ reason = "request and acknowledge levels of the control handshake, each through 
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_reset.u_core_sync.stage1"]
-reason = "the core reset port is asserted asynchronously and released through its own synchronizer"
+reason = "the core reset port enters the core domain only through its own two-stage sync_cell, so reset is asserted and released at a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_reset.u_cfg_sync.stage1"]
-reason = "the cfg reset port is asserted asynchronously and released through its own synchronizer"
+reason = "the cfg reset port enters the cfg domain only through its own two-stage sync_cell, so reset is asserted and released at a cfg_clk edge"
 
 [[crossing]]
 scheme = "reset"
