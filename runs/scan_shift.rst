@@ -114,7 +114,7 @@ the shorter length:
    SCAN chain 2 length 1024 inverted 0: 30 of 65 bits wrong (0 unknown), first after edge 1025
    SCAN chain 2 behaves as length 1022 inverted 0
    SCAN chain 3 length 1024 inverted 0: 65 bits out, all as shifted in
-   ERROR: /work/main/tb/scan_shift_tb.sv:114: SCAN FAIL 1 of 8 chains
+   ERROR: tb/scan_shift_tb.sv:114: SCAN FAIL 1 of 8 chains
    simulation: exit 1, 0.96 s, 218104 kB
    the faulty chain failed, as it must
 

@@ -71,9 +71,19 @@ proc group_line {name pins clock} {
   list $line $arrivals $lates
 }
 
+# netlists as the project names them, relative to the folder the report is made in
+proc project_path {path} {
+  foreach root [list [pwd] [expr {[info exists ::env(PWD)] ? $::env(PWD) : [pwd]}]] {
+    if {[string first "$root/" $path] == 0} {
+      return [string range $path [string length "$root/"] end]
+    }
+  }
+  return $path
+}
+
 set heading [format "%-24s %6s %8s %8s %8s %8s %9s" group sinks min mean max spread "late max"]
 set lines [list "clock report, corner $corner, flat (written by scripts/clock_report.tcl)" \
-  "netlists $::env(FLAT_TOP_NETLIST) and $::env(FLAT_PARTITION_NETLIST)" "" \
+  "netlists [project_path $::env(FLAT_TOP_NETLIST)] and [project_path $::env(FLAT_PARTITION_NETLIST)]" "" \
   "core_clk arrival at each sink from the core_clk pin, ps" $heading]
 set core_arrivals {}
 set core_lates {}
