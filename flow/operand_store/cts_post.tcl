@@ -1,29 +1,71 @@
 # descriptor SRAM clocks on the register tree
 # Each SRAM gets a copy of the nearest leaf buffer of the ungated tree, fed from the same net, so that it is clocked
 # with the flops around it and never behind a clock gate.
+# The leaves are found from the registers, not from the tree's cell names or shape: a leaf is the cell that drives
+# an edge-triggered register's clock pin, and it is ungated when every cell between it and the core_clk port has a
+# single signal input (a buffer or an inverter pair), so that no clock gate stands on the way.
 set block [ord::get_db_block]
+set clock_port [$block findBTerm core_clk]
+if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+  error "no core_clk port with a net"
+}
+set clock_root [$clock_port getNet]
+
+proc signal_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lappend inputs $iterm
+  }
+  return $inputs
+}
+
+# 1 if the cell's clock comes from the root through single-input cells only
+proc reaches_root_ungated {inst root} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set inputs [signal_inputs $inst]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
 
 set ungated_leaves {}
-set nets [list [$block findNet core_clk]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set drives_flops 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[$inst findITerm SI] ne "NULL"} {
-      set drives_flops 1
+set verdicts {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set name [$leaf getName]
+  if {![dict exists $verdicts $name]} {
+    dict set verdicts $name [reaches_root_ungated $leaf $clock_root]
+    if {[dict get $verdicts $name]} {
+      lappend ungated_leaves $leaf
     }
   }
-  if {$drives_flops && $driver ne ""} {
-    lappend ungated_leaves $driver
-  }
 }
+puts "core_clk leaves: [dict size $verdicts] drive registers, [llength $ungated_leaves] of them ungated"
 if {![llength $ungated_leaves]} {
   error "core_clk has no ungated leaf buffer to hang the SRAMs on"
 }
@@ -52,10 +94,18 @@ foreach inst [$block getInsts] {
   set halo [ord::microns_to_dbu 2.2]
   $buffer setLocation [expr {[[$inst getBBox] xMax] + $halo}] [expr {$pin_y - [[$nearest getMaster] getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set leaf_input [lindex [signal_inputs $nearest] 0]
+  [$buffer findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
+  set leaf_output ""
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_output [[$iterm getMTerm] getName]
+      break
+    }
+  }
   set sram_clock [odb::dbNet_create $block "sram_clock_$count"]
   $sram_clock setSigType CLOCK
-  [$buffer findITerm Y] connect $sram_clock
+  [$buffer findITerm $leaf_output] connect $sram_clock
   $clock_pin connect $sram_clock
   incr count
 }
