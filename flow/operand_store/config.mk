@@ -37,7 +37,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW)/pin_place.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 
 # placement
 # Port buffers are LVT, to leave the SLVT share to timing repair.
