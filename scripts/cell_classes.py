@@ -7,6 +7,14 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+
+def shown(path):
+    """A path as the project names it: relative to the folder the report is made in, where it lies below it."""
+    full = os.path.abspath(path)
+    here = os.getcwd()
+    return os.path.relpath(full, here) if full.startswith(here + os.sep) else path
+
+
 CLASSES = [
     ("logic", "logic from synthesis"),
     ("logic_flow", "logic made by the flow"),
@@ -409,7 +417,7 @@ def main():
         results.append((not problems, f"{arguments.level}: {len(problems):,} cells fit no class or differ "
                                       "from synthesis"))
         report = compare(classes, components, synthesized)
-        text, counts = describe(arguments.level, arguments.def_file, arguments.netlist, classes, components,
+        text, counts = describe(arguments.level, shown(arguments.def_file), shown(arguments.netlist), classes, components,
                                 macros, report)
         lines = text + lines
         results += judge(arguments.level, counts, report)

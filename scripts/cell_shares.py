@@ -7,6 +7,14 @@ import re
 import sys
 from collections import Counter
 
+
+def shown(path):
+    """A path as the project names it: relative to the folder the report is made in, where it lies below it."""
+    full = os.path.abspath(path)
+    here = os.getcwd()
+    return os.path.relpath(full, here) if full.startswith(here + os.sep) else path
+
+
 # hold repair names every buffer that it inserts holdN, as the flow's stage report expects
 HOLD_BUFFER = re.compile(r"hold\d+")
 PHYSICAL_CLASSES = {"CORE SPACER": "fill and decap", "CORE WELLTAP": "tap", "CORE ANTENNACELL": "antenna",
@@ -206,7 +214,7 @@ def main():
         sizes = read_lef_sizes(arguments.lef)
         design = read_def(arguments.def_file)
         tally = classify(design, sizes)
-        lines += describe(f"{arguments.level}  {arguments.def_file}", tally)
+        lines += describe(f"{arguments.level}  {shown(arguments.def_file)}", tally)
         results += judge(arguments.level, tally, arguments.hold_limit, arguments.slvt_limit)
 
         parts = [(tally, 1)]
@@ -225,7 +233,7 @@ def main():
                 raise InputError(f"{path}: die {die[0]} x {die[1]} um, but the LEF of {master} is "
                                  f"{sizes[master][0]} x {sizes[master][1]} um")
             part_tally = classify(partition, sizes)
-            lines += describe(f"{master}  {path}", part_tally)
+            lines += describe(f"{master}  {shown(path)}", part_tally)
             results += judge(master, part_tally, arguments.hold_limit, arguments.slvt_limit)
             parts.append((part_tally, count))
             opened[master] = count

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from cell_shares import PHYSICAL_CLASSES, InputError, read_def, read_lef_sizes
+from cell_shares import PHYSICAL_CLASSES, InputError, read_def, read_lef_sizes, shown
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
@@ -102,7 +102,7 @@ def main():
             masters.append(master)
         cells, macros = instance_area(masters, sizes, arguments.netlist)
         start = 100.0 * (cells + macros) / core
-        lines.append(f"  start  {len(instances):,} instances of {arguments.netlist}, {swapped:,} flops as scan flops")
+        lines.append(f"  start  {len(instances):,} instances of {shown(arguments.netlist)}, {swapped:,} flops as scan flops")
         lines.append(f"         cells {cells:,.1f} + macros {macros:,.1f} = {cells + macros:,.1f} um2, {start:.2f}%")
 
         design = read_def(arguments.def_file)
@@ -112,7 +112,7 @@ def main():
         final_cells, final_macros = instance_area([master for _, master in design["components"]], sizes,
                                                   arguments.def_file)
         final = 100.0 * (final_cells + final_macros) / core
-        lines.append(f"  final  {len(design['components']):,} components of {arguments.def_file}")
+        lines.append(f"  final  {len(design['components']):,} components of {shown(arguments.def_file)}")
         lines.append(f"         cells {final_cells:,.1f} + macros {final_macros:,.1f} = "
                      f"{final_cells + final_macros:,.1f} um2, {final:.2f}% (taps and fill not counted)")
 
