@@ -755,84 +755,149 @@ The macro loads are 3 mW for each 256x64 SRAM, 8 x 3 = 24 mW in a partition and 
 activity, as a load at its supply pins, because the specification's limits for the top give macro power for the 64x28
 SRAMs only.
 
+Load model
+----------
+
+The sign-off command's analysis gives each macro one load node at the mean place of its supply pins, tied without
+resistance to the middle of every pin shape. A partition's 59.0 mW (84.3 mA a rail at 0.7 V) therefore enters the
+top's grid at the middles of its 19 M6 pin straps of each net, about 4.45 mA at each, and a descriptor SRAM's 3.8
+mW with the specification's 1 mW (5.5 mA a rail) at the middles of its eight M4 rails of each net. In the
+partition the same current leaves the straps at 665 M5-M6 vias spread over its area, as its own analysis draws it,
+so the command's load is the harder one. The grid is designed for the command's load; the project's own check
+(``make ir-check``) runs the same analysis with that load (``IR_LOAD=pins``, which gives the command's own figures)
+and with each partition's current spread as its own run draws it and each SRAM's along its rails.
+
+The grid therefore feeds every macro where that load enters: each macro gets a grid of its own, which
+``flow/operand_store/pdn.tcl`` places from the macro's pin shapes in the top's coordinates, so that one script is
+right for the partitions in all four orientations and for the SRAMs. After the grid is built,
+``flow/operand_store/pdn_check.tcl`` stops the flow if a strap is missing at any of those 192 places. Straps of
+the two nets stand in pairs across each middle: with the kit's least M7 spacing of 0.072 um, each net's 0.544 um
+strap (the widest the router's rules allow) has its edge 0.036 um from the middle.
+
+A strap or via of resistance R that carries current I drops I R. The analysis takes sheet resistances of 0.380
+(M6) and 0.401 (M7 to M9) ohm per square and 8.2 ohm (V6, V7) and 6.3 ohm (V8) a cut. The tables give the drop
+along the worst feed of each kind, by layer, from the check's summary with the command's load (run R20), beside
+the same figures for the grid of runs R16 to R18. The summary cannot split the M4 rails and the V4 vias, so an
+SRAM's figures start at M5; the last row is the analysis's drop at the load, which includes them.
+
 Grid over the partitions
 ------------------------
 
-A partition draws 59.2 mW on the workload (run R8), 84.5 mA on each rail at 0.7 V, over 188.352 x 104.76 um. That
-is a mean of 4.3 uA/um², and the partition's own analysis shows up to five times the mean under its SRAMs, along
-the outer long edge. The top's share of 1.5% is 10.5 mV from the M9 supply pins to the partition's M6 straps. The
-top carries no signal over the partitions on M7, so a macro grid puts M7 straps there at half the pitch of the arm,
-and the M8 straps of the mesh run at 10.8 um. The vias are the kit's cut pitches above M6 (0.078 um on V6 and V7,
-0.114 um on V8).
-
-A strap that collects current J from a band of its own pitch p, between feeds a distance s apart, drops
-r J p s² / 8 at the middle, with r the resistance per um of its width. The table gives that drop at the mean
-current density, for the grid of run R11 and for the present one.
+The top carries no signal over the partitions on M7, so their grid puts M7 straps at the pin straps' pitch of 5.4
+um, one pair across the pin straps' middles, and M8 straps at the same pitch, one of each net beside each pair of
+pin straps (with the deck's 1.0 um between 1.6 um M8 straps, each M8 strap's edge lies 0.31 um from its pin
+strap's centre).
+The M9 mesh, whose straps are the top's supply pins and the analysis's sources, runs at 12.52 um, a sixteenth of
+the 200.322 um between the west and the east partitions' middles, so that a pair of M9 straps stands across every
+partition's middle. Each pin strap's 4.45 mA then rises in a stack of short segments at its middle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 14 22 18 18
+   :widths: 14 22 32 16 16
 
    * - layer
-     - width (um)
-     - ohm per um
-     - pitch over partition, fed every
-     - drop, R11 (mV)
-     - drop, now (mV)
-   * - M6 (partition pins)
-     - 0.288
-     - 1.32
-     - 5.4, by M7
-     - 0.45 (feeds 10.8)
-     - 0.11 (feeds 5.4)
-   * - M7
-     - 0.544
-     - 0.74
-     - 5.4 (was 10.8), by M8
-     - 1.99 (feeds 21.6)
-     - 0.25 (feeds 10.8)
-   * - M8
-     - 1.6
-     - 0.25
-     - 10.8 (was 21.6), by M9
-     - 1.36
-     - 0.68
-   * - V6, V7, V8
-     - 28, 147 and 196 cuts
-     -
-     - one array at each crossing
-     - 0.11
-     - 0.06
-   * - sum
-     -
-     -
-     -
-     - 3.9
+     - strap or via
+     - from a pin strap's middle
+     - drop, R20 (mV)
+     - drop, R16 grid (mV)
+   * - M6 (pin strap)
+     - 0.288 um, 1.32 ohm/um
+     - 0.04 um to the M7 strap (R16 grid: 0.3 um for VDD, 1.1 um for VSS)
+     - 0
+     - 2.2 to 4.9
+   * - V6
+     - 28 cuts, 0.29 ohm
+     - one array at the middle
      - 1.1
+     - 0.5
+   * - M7
+     - 0.544 um, 0.74 ohm/um
+     - 0.31 um to the M8 strap beside the pin straps (R16 grid: M8 every 10.8 um)
+     - 0.7 to 1.2
+     - 2.7 to 3.3
+   * - V7
+     - 147 cuts, 0.06 ohm
+     - one array a pin strap
+     - 0 to 0.5
+     - 0.1 to 0.2
+   * - M8
+     - 1.6 um, 0.25 ohm/um
+     - 0.8 um to the M9 pair across the middle (R16 grid: up to 12 um)
+     - 0.2 to 0.5
+     - 5.0 to 5.7
+   * - V8
+     - 196 cuts, 0.03 ohm
+     - into M9, the source
+     - 0 to 0.2
+     - 0
+   * - at the load
+     -
+     -
+     - 3.34 (VDD), 3.50 (VSS)
+     - 11.8, 15.2
 
-Under the SRAMs the drop is two to three times the sum. The grid of R11 would therefore drop about 10 mV, the
-whole share, and the present grid about 3 mV. The analysis of the present grid gives 3.1 mV on VDD and 4.2 mV on
-VSS (0.44% and 0.60%, runs R15 and R16), at the east ends of the partitions' straps, where the last M7 strap stands 2.9 um
-from the partition's edge.
-
-The sign-off command's analysis places a macro's whole current at the mean place of its pin shapes, tied to the
-middle of each shape. For a partition that puts 4.45 mA at the middle of each of its 19 M6 straps, a load that no
-grid over the partition can spread, and the command reads 4.1% there (R11). The project's own check (``make
-ir-check``) runs the same analysis with each partition's current spread over its straps as the partition's own
-analysis draws it through its M5 to M6 vias, and a descriptor SRAM's current spread evenly along its M4 rails.
+Without the M8 straps at the pin straps' pitch the partitions would drop 5.8 mV (VDD) and 6.6 mV (VSS), and
+without the aligned M9 pitch 6.2 and 6.8 mV (R20, this grid laid again on the R18 layout with each part left out).
 
 Descriptor SRAMs
 ----------------
 
-A descriptor SRAM draws 3.8 mW with the specification's 1 mW, 5.5 mA on each rail, through eight M4 rails of
-14.4 um. The core grid's 0.12 um M5 straps cross them every 5.4 um and reach the arm's M6 straps through vias of
-two cuts, which carried up to 1.3 mA each. The SRAMs' own grid therefore crosses their rails with 0.408 um M5
-straps every 1.08 um, whose vias to M6 have seven cuts, and its halo of 1 um keeps the two SRAMs' grids apart. With
-the current spread along the rails the drop at the SRAMs falls from 14.5 to 11.2 mV (R16), and the command, which
-loads each SRAM at the middles of its rails, reads 14.8 mV. Both are above the top's share of 10.5 mV. The rest of
-the drop lies in the vias from M5 to M8 near the SRAMs, which lead to the only two M7 straps of each supply over
-them. More vias there need M7 or M6 straps over the SRAMs, where M6 is the only layer free for the arm's east-west
-wires, and that is open.
+A descriptor SRAM is 14.63 x 6.0 um with eight M4 rails of each net, 0.096 um wide, every 0.768 um. Over each
+SRAM its own grid has, from the bottom:
+
+* M5 straps of 0.408 um every 1.08 um, one pair across the rails' middles, each crossing a rail with a V4 array of
+  seven cuts;
+* four pairs of 0.288 um M6 straps every 1.536 um inside the outline, in place of the arm's single pair, joined
+  to the M5 straps by V5 arrays of seven cuts. The arm's east-west wires pass north and south of the two SRAMs,
+  whose M2 and M4 are blocked already;
+* M7 straps of 0.544 um every 2.16 um over the outline and its 1 um halo, one pair across the rails' middles, with
+  V6 arrays of 28 cuts;
+* one pair of 1.6 um M8 straps inside the outline, with V7 arrays of 147 cuts, which the M9 pair nearest the
+  SRAMs (its edges 0.5 um and 1.1 um from the rails' middles) crosses with V8 arrays of 196 cuts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 16
+
+   * - layer
+     - path (VSS)
+     - drop, R20 (mV)
+     - drop, R16 grid (mV)
+   * - M5, V5
+     - at most 0.77 um of M5 to an M6 strap of the net, 7 cuts (R16 grid: up to 3 um)
+     - 0.14, 0.84
+     - 0.54, 1.18
+   * - M6
+     - 0.04 um to the M7 strap (R16 grid: 3.9 um and more to the arm's M7)
+     - 0
+     - 5.75
+   * - V6, M7, V7
+     - under 2 um of M7 to the M8 pair
+     - 0.13, 0.62, 0.11
+     - 0.88, 4.59, 0.13
+   * - M8, V8
+     - under 1 um to the M9 pair across the SRAMs
+     - 0, 0.07
+     - 0.57, 0.03
+   * - at the load
+     -
+     - 2.87 (VDD), 2.68 (VSS)
+     - 14.8, 14.7
+
+The layer figures of this grid come from the grid laid again on the R18 layout (R20), where the SRAM was the top's
+worst VSS feed; on the built layout the top's own cells are worse, so the summary does not trace the SRAM's feed,
+and the last row is the built layout's. Without the M6 straps inside the outline the SRAMs would drop 6.1 mV (VDD)
+and 5.0 mV (VSS) (R20, laid again on the R18 layout). The SRAMs' pin nets leave them around the new M6 and M7 straps; their wiring grew by a tenth and
+the worst setup path, which starts at a descriptor SRAM, lost 5.4 ps (run R20).
+
+Results
+-------
+
+On the built grid (run R20) the sign-off command reads 0.59% (VDD) and 0.60% (VSS), both at the top's own cells in
+the channel south of the arm, against the top's share of 1.5%. With the command's load the macros read 3.34 and
+3.50 mV at the partitions and 2.87 and 2.68 mV at the SRAMs; with the spread load 1.49 and 1.57 mV at the
+partitions and 2.42 and 2.10 mV at the SRAMs. With the partition's own 0.36% and 0.35%, the two levels drop 0.95%
+on each rail against the specification's 2.5%.
 
 Verification
 ============
