@@ -63,7 +63,18 @@ A run fails on any of the following:
 Results
 -------
 
-The runs below are on the top's final database written at 12:08 (netlist ``5cc6226991a7``, SPEF
+The files in ``runs/flat_timing/`` are those of the closing run R21 (commit 480162d), whose summary is:
+
+.. code-block:: text
+
+   corner  mode   setup_wns  hold_wns  edge_setup  inside_setup  edge_hold  inside_hold  result
+   SS      func       53.50      7.31       81.49          53.5      85.89        19.95  pass
+   SS      shift    6867.38      7.31     6867.38        9053.5      85.89        19.95  pass
+   FF      func      241.34      6.04      254.09        431.16      45.46         6.04  pass
+   FF      shift    7164.54      6.04     7164.54       9431.16      45.46         6.04  pass
+   core_clk insertion 471.3 ps (SS), 270.1 ps (FF); skew 51.8 ps (SS), 28.4 ps (FF)
+
+The tables below are of the first whole run, on the top's final database written at 12:08 (netlist ``5cc6226991a7``, SPEF
 ``42bcd63b8d81``, the first 12 hex digits of their SHA-256) and the signed-off partition (netlist
 ``94758c688d2f``, SPEF ``3885bd8faeb4``). Slack is in ps. "Edge" paths pass a partition's pins, and "inside" paths
 stay within one partition.

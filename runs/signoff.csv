@@ -17,16 +17,16 @@ bank_partition,wire_length_um,373575
 operand_store,bench_access_rate_pct,100
 operand_store,bench_cycles,3412
 operand_store,bench_read_latency_cycles,7
-operand_store,cell_area_um2,4181.66
+operand_store,cell_area_um2,4051.3
 operand_store,core_area_um2,116491
 operand_store,die_area_um2,117983
 operand_store,excepted_endpoints,1280
 operand_store,exceptions,14
-operand_store,hold_slack_ns,0.006593
+operand_store,hold_slack_ns,0.004895
 operand_store,max_delays_ns,11
 operand_store,period_ns,1
-operand_store,power_mw,266.302
-operand_store,setup_slack_ns,0.069395
+operand_store,power_mw,265.861
+operand_store,setup_slack_ns,0.060643
 operand_store,synth_cells,14131
 operand_store,timed_endpoints,35838
-operand_store,wire_length_um,1.27947e+06
+operand_store,wire_length_um,1.29456e+06
