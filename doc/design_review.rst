@@ -124,9 +124,10 @@ the runs are recorded in ``runs/``.
      - None needed in the limits. At the top, the sign-off power and IR-drop checks add each hardened partition's
        power as measured in its own run, unless the configuration names another figure, and the project names
        none. Each partition then loads the mesh at its M6 supply pins.
-     - the top's IR-drop check runs with the partitions' own power (R11 to R16), but sets each partition's
-       current at the middles of its straps; with it spread as the partition draws it, 0.60% (R16, ``make
-       ir-check``)
+     - the top's IR-drop check runs with the partitions' own power (R11 to R21) and sets each partition's
+       current at the middles of its straps, where the top's grid now feeds it: 0.59% (VDD) and 0.60% (VSS) in
+       the sign-off command, 0.50% at the partitions with that load and 0.22% with it spread as the partition
+       draws it (R21, ``make ir-check``)
    * - S3
      - A core reset of three ``cfg_clk`` periods can end before the old control request level clears, so the core
        repeats the last write after the reset.

@@ -12,7 +12,7 @@ Hand-off views
 signoff`` builds, and fails if one of them is missing. Nothing of it is committed. Each level's folder holds the
 files below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF``
 and ``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size and SHA-256 of every file.
-The manifest and the check reports of the release build (run R18, 874 MB in 38 files, written in 205 s) are kept
+The manifest and the check reports of the release build (run R22, 884 MB in 38 files, written in 166 s) are kept
 in ``runs/handoff/``.
 
 .. list-table::
