@@ -30,6 +30,10 @@ restored). The layout checks passed nine of nine, and ``make ir-check`` passed:
    pass VSS  macro     drop  2.10 mV 0.300% (at most 1.5%) at macro_load_2884 (39.0980, 149.3760), macros loaded at spread
    pass VSS  cell      drop  4.19 mV 0.598% (at most 1.5%) at input240 (191.7540, 32.4000), macros loaded at spread
 
+After the target, ``make ir-check IR_LOAD=pins`` on the same build gave the check with the command's load: 3.34
+mV (VDD) and 3.50 mV (VSS) at the partitions, 2.87 and 2.68 mV at the descriptor SRAMs, and the command's own
+4.11 and 4.19 mV at the top's cells.
+
 Both final layouts are the same files, byte for byte, as those of run R20 (the partition's as that of this
 session's build of commit 427313d), so the figures of R20 hold for this build.
 
@@ -54,7 +58,7 @@ session's build of commit 427313d), so the figures of R20 hold for this build.
      -
    * - static IR drop, sign-off (VDD / VSS)
      - 0.36% / 0.35%
-     - 0.59% / 0.60% (sum of the levels 0.95% / 0.95%)
+     - 0.59% / 0.60% (sum of the levels 0.94% / 0.95%)
    * - static IR drop at the top's macros, own check (VDD / VSS)
      - -
      - partitions 0.48% / 0.50% with the command's load, 0.21% / 0.22% spread; descriptor SRAMs 0.41% / 0.38%
