@@ -45,12 +45,12 @@ Changes since the freeze:
        the netlists are unchanged
      - the top's gate-level runs from random starts (run R11, gatesim), see Resets
 
-The release build (runs R18 and R19, commit c63e639) has these outlines, the placed size of section Placed cells
-(163,376 cells) and the margins of the README's table of targets. Both levels were built from an empty build folder
-and judged by the sign-off command in whole and release runs, with the project's layout checks. The partition is
-signed off; the top's static IR drop is not met (2.11% and 2.17% against 1.5% in the sign-off command, 1.59% at the
-descriptor SRAMs in the project's own check), so the top is not signed off. Not run: a DRC of the die's other
-windows than the 248 the command draws, and timing of the SRAMs with other than their typical views.
+The release build (runs R21 and R22, commit 480162d) has these outlines, the placed size of section Placed cells
+(163,374 cells) and the margins of the README's table of targets. Both levels were built from an empty build folder
+and judged by the sign-off command in a whole run and a release run, with the project's layout checks and its IR
+check. Both levels are signed off; the top's static IR drop is 0.59% (VDD) and 0.60% (VSS) against 1.5% with the
+grid of the Power section (run R20). Not run: a DRC of the die's other windows than the 248 the command draws, and
+timing of the SRAMs with other than their typical views.
 
 Levels and names
 ================
@@ -362,7 +362,7 @@ Placed cells
 
 The first estimate of 26,000 cells a partition and 17,000 at the top, about 121,000 placed, counted the cells of the
 function. The layout adds buffers for the clock trees, the ports, hold and the long wires of the arm. The table
-gives every placed cell by class in the final layouts of the closing build (run R18), as ``make cell-classes``
+gives every placed cell by class in the final layouts of the closing build (run R21), as ``make cell-classes``
 counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 .. list-table::
@@ -376,17 +376,17 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
      - share of flat
    * - logic from synthesis
      - 13,137 (1,472.9)
-     - 7,976 (576.8)
-     - 60,524
+     - 7,917 (561.8)
+     - 60,465
      - 37.0%
    * - logic made by the flow (rebuilt cones, split merge)
      - 2,221 (256.0)
-     - 1,200 (114.2)
-     - 10,084
-     - 6.2%
+     - 1,351 (126.2)
+     - 10,235
+     - 6.3%
    * - scan flops
      - 8,191 (2,997.0)
-     - 5,742 (2,108.4)
+     - 5,742 (2,103.7)
      - 38,506
      - 23.6%
    * - clock gates
@@ -401,33 +401,33 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
      - 0.0%
    * - clock tree buffers
      - 500 (131.2)
-     - 316 (63.5)
-     - 2,316
+     - 320 (61.7)
+     - 2,320
      - 1.4%
    * - port buffers
      - 2,250 (177.8)
-     - 2,618 (181.4)
-     - 11,618
+     - 2,638 (182.9)
+     - 11,638
      - 7.1%
    * - hold buffers
      - 3,988 (304.2)
-     - 3,139 (249.9)
-     - 19,091
-     - 11.7%
+     - 3,326 (258.6)
+     - 19,278
+     - 11.8%
    * - setup repair buffers
      - 2,882 (247.0)
-     - 8,026 (737.3)
-     - 19,554
-     - 12.0%
+     - 7,991 (648.9)
+     - 19,519
+     - 11.9%
    * - slew and load repair buffers
      - 14 (1.4)
-     - 1,068 (125.1)
-     - 1,124
-     - 0.7%
+     - 798 (82.4)
+     - 854
+     - 0.5%
    * - placed cells
      - 33,298 (5,619.4)
-     - 30,184 (4,181.7)
-     - 163,376
+     - 30,182 (4,051.3)
+     - 163,374
      - 100%
    * - tap and row-end cells, not counted
      - 1,195 (34.8)
@@ -437,19 +437,19 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
 Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
-into an OR2 and an OR3. A level then has 23,664 (partition) and 15,017 (top) cells of the function against
-23,086 and 14,131 synthesized, so the function comes to 109,673 cells flat, 11,327 fewer than the
+into an OR2 and an OR3. A level then has 23,664 (partition) and 15,109 (top) cells of the function against
+23,086 and 14,131 synthesized, so the function comes to 109,765 cells flat, 11,235 fewer than the
 estimate.
 
-The difference from the estimate lies in the 53,703 buffers of the layout, 33% of the placed cells, for which
+The difference from the estimate lies in the 53,609 buffers of the layout, 33% of the placed cells, for which
 the estimate had no allowance:
 
-* Hold buffers (19,091) repair hold at FF. Most sit on scan paths, from a flop's output
+* Hold buffers (19,278) repair hold at FF. Most sit on scan paths, from a flop's output
   straight into the next flop's scan input across clock leaves, and behind the inputs, whose minimum delay is 0.
   Both levels repair only the ends that miss, with a repair of the routed database for what extraction moves. In
   the partition that took the hold buffers from 5,001 to 3,988 (run R14), where the stock repair also padded ends
   that met narrowly.
-* Setup repair buffers (19,554) are mostly the top's. There, about 4,600 sit on the
+* Setup repair buffers (19,519) are mostly the top's. There, about 4,600 sit on the
   request fan-out and 2,100 on the merged read data (counted on the layout of run R10). Each of the 1,201 request
   bits that all partitions share (write, banks, rows and data) leaves its dispatch flop at the west end as one tree
   with a branch to the facing pins of NW and SW and one to those of NE and SE, which lie at the mirrored position.
@@ -887,8 +887,9 @@ SRAM its own grid has, from the bottom:
 The layer figures of this grid come from the grid laid again on the R18 layout (R20), where the SRAM was the top's
 worst VSS feed; on the built layout the top's own cells are worse, so the summary does not trace the SRAM's feed,
 and the last row is the built layout's. Without the M6 straps inside the outline the SRAMs would drop 6.1 mV (VDD)
-and 5.0 mV (VSS) (R20, laid again on the R18 layout). The SRAMs' pin nets leave them around the new M6 and M7 straps; their wiring grew by a tenth and
-the worst setup path, which starts at a descriptor SRAM, lost 5.4 ps (run R20).
+and 5.0 mV (VSS) (R20, laid again on the R18 layout). The SRAMs' pin nets leave them around the new M6 and M7
+straps; their wiring grew by a tenth and the worst setup path, which starts at a descriptor SRAM, lost 5.4 ps (run
+R20).
 
 Results
 -------
@@ -896,8 +897,8 @@ Results
 On the built grid (run R20) the sign-off command reads 0.59% (VDD) and 0.60% (VSS), both at the top's own cells in
 the channel south of the arm, against the top's share of 1.5%. With the command's load the macros read 3.34 and
 3.50 mV at the partitions and 2.87 and 2.68 mV at the SRAMs; with the spread load 1.49 and 1.57 mV at the
-partitions and 2.42 and 2.10 mV at the SRAMs. With the partition's own 0.36% and 0.35%, the two levels drop 0.95%
-on each rail against the specification's 2.5%.
+partitions and 2.42 and 2.10 mV at the SRAMs. With the partition's own 0.36% and 0.35%, the two levels drop 0.94%
+(VDD) and 0.95% (VSS) against the specification's 2.5% (run R21).
 
 Verification
 ============
