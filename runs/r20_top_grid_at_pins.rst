@@ -47,8 +47,9 @@ result, with each part left out in turn (VDD / VSS, mV):
    without the partitions' M8 straps   5.77 /  6.61   2.85 /  2.67
    without the SRAMs' M6 straps        3.34 /  3.50   6.06 /  4.95
 
-The top was then built with the grid (commit 0c4950e's content) and judged by the sign-off command in a whole run
-(``build/signoff/operand_store``) and by ``make ir-check``, with each load model:
+The top was then built with the grid (commit 0c4950e's content) and judged by ``make ir-check`` with each load
+model, and by the sign-off command in a whole run (``build/signoff/operand_store``) rather than a run of ``ir``
+and ``grid`` alone, since the check with the command's load had already given the command's figures:
 
 .. code-block:: text
 
