@@ -127,9 +127,10 @@ builder's choice of cells and on the tree's shape, which follow the placement, w
 starts from each edge-triggered register's clock pin (``all_registers -edge_triggered -clock_pins``), takes the
 cell that drives it as a leaf, and calls a leaf ungated when every cell from it back to the ``core_clk`` port has
 a single signal input (commit 20eb3f5); the SRAMs' clock cells are wired by the leaf's own pin names. The grid
-that stopped the old script was not kept, and it was tried again at four offsets of its M7 straps (0, 0.25, 1.35
-and 2.0 um) on this session's build: the old script passed on all four, so the failure was not reproduced and its
-exact cause stays unknown. On the new grid the new query finds 223 leaves that drive registers, 38 of them
+that stopped the old script was not kept; grids of the same description (M7 straps every 2.7 um in the SRAMs'
+grid, with their vias to M6 and M8) were built at four offsets of those straps (0, 0.25, 1.35 and 2.0 um) on this
+session's build, and the old script passed on all four, so the failure was not reproduced and its exact cause
+stays unknown. On the new grid the new query finds 223 leaves that drive registers, 38 of them
 ungated, and hangs both SRAMs.
 
 Pictures
