@@ -437,37 +437,33 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
 Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
-into an OR2 and an OR3. A level then has 23,664 (partition) and 15,109 (top) cells of the function against
-23,086 and 14,131 synthesized, so the function comes to 109,765 cells flat, 11,235 fewer than the
-estimate.
+into an OR2 and an OR3. The first five classes of the table are the function. They hold 23,664 cells in the
+partition and 15,109 at the top, against 23,086 and 14,131 synthesized, and 109,765 flat, which is 11,235 fewer
+than the estimate.
 
-The difference from the estimate lies in the 53,609 buffers of the layout, 33% of the placed cells, for which
-the estimate had no allowance:
+The difference from the estimate lies in the other five classes, the 53,609 buffers of the layout (33% of the
+placed cells), for which the estimate had no allowance:
 
-* Hold buffers (19,278) repair hold at FF. Most sit on scan paths, from a flop's output
-  straight into the next flop's scan input across clock leaves, and behind the inputs, whose minimum delay is 0.
-  Both levels repair only the ends that miss, with a repair of the routed database for what extraction moves. In
-  the partition that took the hold buffers from 5,001 to 3,988 (run R14), where the stock repair also padded ends
-  that met narrowly.
-* Setup repair buffers (19,519) are mostly the top's. There, about 4,600 sit on the
-  request fan-out and 2,100 on the merged read data (counted on the layout of run R10). Each of the 1,201 request
-  bits that all partitions share (write, banks, rows and data) leaves its dispatch flop at the west end as one tree
-  with a branch to the facing pins of NW and SW and one to those of NE and SE, which lie at the mirrored position.
-  A tree spans 290 um on average from the flop to its farthest pin, with 419 um of routed wire, and carries 5.2
-  cells: 3.8 setup repair buffers, 0.5 slew repair buffers, 0.9 inverters of synthesis behind the flop's inverted
-  output and a few hold buffers. The request must arrive at the partition pins 600 ps after the clock, which leaves
-  about 500 ps from the dispatch flop's clock. Buffered for slew and load alone, the top missed setup at 199 ends by
-  up to 352 ps (the worst at a request row pin), and setup repair brought the count back to the same number of
-  repair buffers (run R12). The merged read data cross 200 um from the OR2 of the east pair to their OR3 with 2.1
-  repeaters a bit.
-* Port buffers (11,618) isolate every signal port of both levels, so that the partition's
-  timing views and the top's port budgets hold whatever drives and loads them.
-* Clock tree buffers (2,316) and slew and load repair buffers
-  (1,124) are small.
+* Hold buffers repair hold at FF. Most sit on scan paths, from a flop's output straight into the next flop's scan
+  input across clock leaves, and behind the inputs, whose minimum delay is 0. Both levels repair only the ends that
+  miss, with a repair of the routed database for what extraction moves. In the partition that removed 1,013 hold
+  buffers (run R14), where the stock repair also padded ends that met narrowly.
+* Setup repair buffers are mostly the top's. On the top's layout of run R10, about 4,600 sat on the request fan-out
+  and 2,100 on the merged read data. Each of the 1,201 request bits that all partitions share (write, banks, rows
+  and data) leaves its dispatch flop at the west end as one tree with a branch to the facing pins of NW and SW and
+  one to those of NE and SE, which lie at the mirrored position. On that layout a tree spanned 290 um on average
+  from the flop to its farthest pin, with 419 um of routed wire, and carried 5.2 cells: 3.8 setup repair buffers,
+  0.5 slew repair buffers, 0.9 inverters of synthesis behind the flop's inverted output and a few hold buffers, and
+  the merged read data crossed 200 um from the OR2 of the east pair to their OR3 with 2.1 repeaters a bit. The
+  request must arrive at the partition pins 600 ps after the clock, which leaves about 500 ps from the dispatch
+  flop's clock. Buffered for slew and load alone, the top missed setup at 199 ends by up to 352 ps (the worst at a
+  request row pin), and setup repair brought the count back to the same number of repair buffers (run R12).
+* Port buffers isolate every signal port of both levels, so that the partition's timing views and the top's port
+  budgets hold whatever drives and loads them.
+* Clock tree buffers and slew and load repair buffers are few.
 
-The planned size is therefore about 163,000 placed cells: 33,300 a partition and 30,200 at the
-top, of which 109,700 are cells of the function and 53,700 buffers of the layout. No class is padded
-beyond what its ends ask for.
+The block's planned size is therefore the placed size in the table. No class is padded beyond what its ends ask
+for.
 
 Floorplan
 =========

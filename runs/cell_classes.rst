@@ -28,11 +28,11 @@ A cell takes the first class whose rule it meets.
    * - hold buffers
      - name ``holdN``, a buffer, inverter or delay cell
    * - port buffers
-     - name ``inputN``, ``outputN`` or ``scan_input_buffer_N``, ``scan_output_buffer_N``, a buffer that reaches a
-       port, directly or through later repair buffers
+     - name ``inputN``, ``outputN``, ``scan_input_buffer_N``, ``scan_output_buffer_N`` or ``port_bufferN`` (given
+       back by the routed-database repair), a buffer that reaches a port, directly or through later repair buffers
    * - clock tree buffers
      - name ``clkbuf_*``, ``clkinv_*`` or ``sram_clock_buffer_N``, a buffer or inverter that drives a clock net
-   * - slew and load repair buffers
+   * - slew and load repair buffers (``repair_design buffers`` in the summary)
      - name ``load_slewN``, ``max_capN``, ``max_lengthN``, ``wireN`` or ``fanoutN``
    * - setup repair buffers
      - name ``rebufferN`` or ``splitN``, which timing-driven placement and setup repair give
@@ -40,12 +40,13 @@ A cell takes the first class whose rule it meets.
      - name of a combinational cell of the netlist, with the same function at any size or threshold; the
        response merge's OR4 may have become an OR3
    * - logic made by the flow
-     - name ``remapN`` (cones rebuilt by setup repair), or ``NAME_east``, an OR2 split from the merge's OR4 ``NAME``
+     - name ``remapN`` (cones rebuilt by setup repair), or ``NAME_east``, an OR2 split from the merge's OR4 ``NAME``,
+       which setup repair may have rebuilt in turn
 
 A cell that meets no rule, or that differs from its synthesized cell, fails the check. The check also fails when a
 synthesized flop or clock gate is missing from the layout, and when synthesized gates other than buffers and
 inverters are gone without any rebuilt cones to replace them. Placed cells are counted without the tap and row-end
-cells, like the flow's stage report, and both give 33,927 (partition) and 30,011 (top).
+cells, like the flow's final summary, and both give the same count.
 
 Results
 -------
@@ -61,26 +62,24 @@ Results
    * - layout
      - placed cells, cell area (um²)
      - against synthesis
-   * - ``bank_partition``, final of run R5
-     - 33,927, 5,681.7
-     - 8,191 flops and 115 clock gates of 8,191 and 115; 268 buffers and inverters and 667 gates removed, 1,269
+   * - ``bank_partition``, final of run R21
+     - 33,298, 5,619.4
+     - 8,191 flops and 115 clock gates of 8,191 and 115; 300 buffers and inverters and 1,342 gates removed, 2,221
        rebuilt
-   * - ``operand_store``, final of run R10
-     - 30,011, 4,216.1
-     - 5,742 flops and 89 clock gates of 5,742 and 89; 194 buffers and inverters and 1 gate removed, 1,024 split
-       and 2 rebuilt
-   * - ``operand_store``, global route of run R12, committed settings
-     - 29,830, 4,205.5
-     - as the final, with 2,918 hold buffers
+   * - ``operand_store``, final of run R21
+     - 30,182, 4,051.3
+     - 5,742 flops and 89 clock gates of 5,742 and 89; 209 buffers and inverters and 173 gates removed, 1,020
+       split from the merge and 331 rebuilt
 
-All three pass (``4 passed, 0 failed``). The top's final layout of run R10 was classified before the build folder
-took the next top run, so its summary is not kept there.
+Both pass (``4 passed, 0 failed``). The layouts are the final ones of release 1.0, the closing build of run R21
+(commit 480162d). The summaries were written by ``make cell-classes`` on a rebuild of that commit, whose final
+netlists, parasitics and partition views are the same files as those of R21, and they give R21's figures.
 
 Failures on bad inputs
 ----------------------
 
-Each run below used the top's global-route layout of run R12 or its netlist with one fault, and ended with make's
-exit status 2.
+These runs were made before the closing build. Each used the top's global-route layout of run R12 or its netlist
+with one fault, and ended with make's exit status 2.
 
 .. list-table::
    :header-rows: 1
