@@ -34,7 +34,7 @@ $(HANDOFF_WORK)/libraries_operand_store_%.txt:
 handoff_libraries_of = HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) \
   HANDOFF_LIBS="$$(cat $(HANDOFF_WORK)/libraries_$(1)_$(2).txt)"
 handoff_session = $(call handoff_libraries_of,$(1),$(2)) HANDOFF_WORK=$(HANDOFF_WORK) \
-  HANDOFF_ODB=$(call flow_results,$(1))/6_final.odb HANDOFF_SPEF=$(call flow_results,$(1))/6_final.spef
+  HANDOFF_ODB=$(call handoff_results,$(1))/6_final.odb HANDOFF_SPEF=$(call handoff_results,$(1))/6_final.spef
 
 # arguments: script, log
 handoff_run = laypnr -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
@@ -42,7 +42,7 @@ handoff_run = laypnr -exit $(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 # netlist with supply pins of each level, and the top's abstract
 handoff-netlist-%:
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(call flow_results,$*)/6_final.odb \
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_ODB=$(call handoff_results,$*)/6_final.odb \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$*/$*.pg.v $(if $(filter operand_store,$*),HANDOFF_LEF=$(HANDOFF_DIR)/$*/$*.lef) \
 	  $(call handoff_run,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_$*.log)
 
@@ -59,7 +59,7 @@ handoff-liberty-%: $(HANDOFF_WORK)/libraries_operand_store_%.txt
 # arguments: level, mode, corner, SDC, name of the results
 define handoff_sdc_check
 	$(call handoff_libraries_of,$(1),$(3)) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(4) HANDOFF_FIGURES=$(HANDOFF_WORK)/$(5).alone.txt \
+	  HANDOFF_SPEF=$(call handoff_spef,$(1)) HANDOFF_SDC=$(4) HANDOFF_FIGURES=$(HANDOFF_WORK)/$(5).alone.txt \
 	  $(call handoff_run,scripts/handoff_sdc_check.tcl,$(HANDOFF_WORK)/$(5).check.log)
 	python3 scripts/handoff_sdc_compare.py --name "$(1) $(2) $(3)" --sdc $(4) \
 	  --source $(HANDOFF_WORK)/$(1)_$(2)_$(3).source.txt --standalone $(HANDOFF_WORK)/$(5).alone.txt \
