@@ -35,8 +35,8 @@ PHYSICAL = [("filler", "fillers"), ("decap", "decaps")]
 REPAIR_DESIGN = re.compile(r"(load_slew|max_cap|max_length|wire|fanout)\d+")
 REPAIR_TIMING = re.compile(r"(rebuffer|split)\d+")
 HOLD = re.compile(r"hold\d+")
-PORT_BUFFER = re.compile(r"(input|output)\d+|scan_(input|output)_buffer_\d+|port_buffer\d*")
-CLOCK_TREE = re.compile(r"clkbuf_.+|clkinv_.+|sram_clock_buffer_\d+")
+PORT_BUFFER = re.compile(r"(input|output)\d+|scan_(input|output)_buffer_\d+|(counters_)?port_buffer(\d*|_\d+)")
+CLOCK_TREE = re.compile(r"clkbuf_.+|clkinv_.+|sram_clock_buffer_\d+|counters_clock_buffer_\d+")
 REMAP = re.compile(r"remap\d+")
 SPLIT_MERGE = re.compile(r"(.+)_east")
 
@@ -401,6 +401,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("def_file")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the layout started from")
+    parser.add_argument("--patch", help="netlist of an ECO's new logic, whose gates the ECO named PREFIX and number",
+                        nargs=2, metavar=("NETLIST", "PREFIX"))
     parser.add_argument("--lef", action="append", default=[], required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -410,6 +412,12 @@ def main():
     try:
         macros = read_lefs(arguments.lef)
         synthesized = read_netlist(arguments.netlist)
+        if arguments.patch:
+            patch, prefix = arguments.patch
+            for name, master in read_netlist(patch).items():
+                if not re.search(r"\$_\w+$", name):
+                    name = prefix + name.strip("_")
+                synthesized[name] = master
         components, nets = read_def(arguments.def_file)
         classes, problems = classify(components, nets, macros, synthesized)
         for problem in problems[:20]:

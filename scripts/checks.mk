@@ -46,7 +46,7 @@ CLASSES_NETLIST_bank_partition ?= $(call shares_results,bank_partition)/1_2_yosy
 CLASSES_NETLIST_operand_store ?= $(call shares_results,operand_store)/1_2_yosys.v
 
 $(addprefix cell-classes-,$(SHARES_LEVELS)): cell-classes-%:
-	python3 scripts/cell_classes.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) \
+	python3 scripts/cell_classes.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) $(CLASSES_OPTIONS_$*) \
 	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --out $(SHARES_DIR)/cell_classes_$*.txt
 
 cell-classes: $(addprefix cell-classes-,$(SHARES_LEVELS))
