@@ -8,12 +8,15 @@ inside it. This page gives what the core's integrator needs beyond *Operand stor
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` from the final layouts that ``make
-signoff`` builds, and fails if one of them is missing. Nothing of it is committed. Each level's folder holds the
-files below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF``
-and ``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size and SHA-256 of every file.
-The manifest and the check reports of the release build (run R22, 884 MB in 38 files, written in 166 s) are kept
-in ``runs/handoff/``.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and fails if an input is missing. The
+top is taken from the layout of revision 1.1, which the request-counter ECO writes into
+``build/flow/results/asap7/operand_store/counters`` from the routed top of release 1.0. The partition is the same in
+both revisions and is taken from its release 1.0 layout. ``make handoff HANDOFF_TOP=base`` hands off release 1.0
+from the final layouts that ``make signoff`` builds. Nothing of it is committed. Each level's folder holds the files
+below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF`` and
+``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size, SHA-256 and revision (1.0 or 1.1)
+of every file, and the layout that each level was taken from. The manifest and the check reports of release 1.0 are
+kept in ``runs/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +43,8 @@ in ``runs/handoff/``.
    * - ``LEVEL.v``, ``LEVEL.pg.v``
      - netlist, and netlist with ``VDD`` and ``VSS``
      - the flow's final netlist, and the final database
-   * - ``LEVEL_CORNER.spef``
-     - parasitics
+   * - ``LEVEL_rcx_patterns.spef``
+     - parasitics, for every corner
      - the flow's final extraction
    * - ``LEVEL_MODE_CORNER.sdc``
      - constraints of one mode, standalone
@@ -89,13 +92,18 @@ clocked output is faster at TT than at SS and faster at FF than at TT.
 Netlists and parasitics
 -----------------------
 
-``LEVEL.v`` and ``LEVEL_CORNER.spef`` are those that the layout tool writes at the end of each level's flow, from
-the final database, with the kit's extraction rules. The flow's own final timing and the flat timing read the same
-files, and the hand-off does not depend on a run of the sign-off command, which empties its folder on each run.
-The kit has one set of extraction rules, so the three corners' files hold the same extraction. ``LEVEL.pg.v`` is
-written from the final database with the supply connections. Taps, fillers and decaps have no timing view and
-stay out of both netlists. The top's netlist holds the partitions as ``bank_partition`` instances
-(``u_partition0`` to ``u_partition3``), whose netlist and parasitics are the partition's, read under each instance.
+``LEVEL.v`` and ``LEVEL_rcx_patterns.spef`` are those that the layout tool writes at the end of each level's flow,
+from the final database. The flow's own final timing and the flat timing read the same files, and the hand-off does
+not depend on a run of the sign-off command, which empties its folder on each run. ``LEVEL.pg.v`` is written from
+the final database with the supply connections. Taps, fillers and decaps have no timing view and stay out of both
+netlists. The top's netlist holds the partitions as ``bank_partition`` instances (``u_partition0`` to
+``u_partition3``), whose netlist and parasitics are the partition's, read under each instance.
+
+The kit has one extraction corner. Its extraction rules are the one file ``rcx_patterns.rules`` of the ASAP7
+platform, which holds a single model, and the PDK itself brings no extraction deck. Each level therefore has one
+SPEF, named for those rules, which the timing views and the SDC check read at SS, TT and FF alike. The target fails
+if a level's flow is set to other rules or the rules hold more than one model, since each corner would then need its
+own extraction.
 
 Constraints
 -----------
@@ -113,16 +121,16 @@ which the timer gives the reference pin form. A port's slack with the hand-off S
 the project's constraints, or lower by at most the reference register's spread of early and late arrival, and
 never higher. Inputs come out the same, outputs lower.
 
-The target checks every SDC file. A fresh session reads the hand-off netlist, the SPEF of the corner and the SDC alone,
-and its worst and total slack in setup and hold, and the worst slack through every signal port, are compared with
-those of the writing session. The check fails on a file that sources or names anything of the project's, on a
-reader's warning, on a port that only one session times, and on a slack outside the bound above. Clock ports are
-left out, because their slack is that of the clock paths through them. ``LEVEL_sdc.txt`` gives both sessions'
-worst slacks and the largest port loss for each mode and corner.
+The target checks every SDC file. A fresh session reads the hand-off netlist, the SPEF and the SDC alone, and its
+worst and total slack in setup and hold, and the worst slack through every signal port, are compared with those of
+the writing session. The check fails on a file that sources or names anything of the project's, on a reader's
+warning, on a port that only one session times, and on a slack outside the bound above. Clock ports are left out,
+because their slack is that of the clock paths through them. ``LEVEL_sdc.txt`` gives both sessions' worst slacks and
+the largest port loss for each mode and corner.
 
-``make handoff-faults`` shows each check failing on a bad input: a partition GDS short of one SRAM, the flow's own
-GDS of the top, the partition's SDC as the timer writes it (with its reference pins) and without its input delays,
-and a fast timing view that carries the slow clock-to-output.
+``make handoff-faults`` shows each check failing on a bad input: extraction rules with a second model, a partition
+GDS short of one SRAM, the flow's own GDS of the top, the partition's SDC as the timer writes it (with its reference
+pins) and without its input delays, and a fast timing view that carries the slow clock-to-output.
 
 Source of the figures
 =====================

@@ -1,5 +1,5 @@
-# hand-off views of both levels in build/handoff, from the final layouts that make signoff builds; included by the
-# Makefile at the project root after tools/handoff.mk, which holds the views that need the layout tool
+# hand-off views of both levels in build/handoff, from their final layouts; included by the Makefile at the project
+# root after tools/handoff.mk, which holds the views that need the layout tool
 
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_LEVELS = bank_partition operand_store
@@ -7,11 +7,27 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
+# layout variant of the top
+# The top is handed off from the layout of revision 1.1, which the request-counter ECO writes beside the release
+# build. HANDOFF_TOP=base hands off release 1.0 again. The partition is the same in both.
+HANDOFF_TOP ?= counters
+handoff_variant_bank_partition = base
+handoff_variant_operand_store = $(HANDOFF_TOP)
+handoff_revision_base = release 1.0
+handoff_revision_counters = revision 1.1
+handoff_results = $(dir $(call flow_results,$(1)))$(handoff_variant_$(1))
+handoff_revision = $(handoff_revision_$(handoff_variant_$(1)))
+
+# The kit has one extraction corner, a single model in its one rules file, so each level has one SPEF, named for
+# the rules, which every timing corner reads.
+HANDOFF_EXTRACTION = rcx_patterns
+handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_EXTRACTION).spef
+
 # the final layouts, and the partition's abstract and timing views, which the top's layout reads as well
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),\
-    $(addprefix $(call flow_results,$(level))/,6_final.odb 6_final.gds 6_final.v 6_final.spef)) \
-  $(call flow_results,bank_partition)/bank_partition.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call flow_results,bank_partition)/bank_partition_$(corner).lib)
+    $(addprefix $(call handoff_results,$(level))/,6_final.odb 6_final.gds 6_final.v 6_final.spef)) \
+  $(call handoff_results,bank_partition)/bank_partition.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,bank_partition)/bank_partition_$(corner).lib)
 
 handoff:
 	@start=$$(date +%s); \
@@ -21,22 +37,31 @@ handoff:
 	  || { echo "make handoff failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "make handoff took $$(( $$(date +%s) - start )) s"
 
-# The netlist and the parasitics are those that the layout tool wrote at the end of each flow. The kit has one set
-# of extraction rules, so every corner's SPEF is the same extraction.
+# The netlist and the parasitics are those that the layout tool wrote at the end of each flow.
+handoff_copy_level = cp $(call handoff_results,$(1))/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v \
+  && cp $(call handoff_results,$(1))/6_final.spef $(call handoff_spef,$(1))
+
+# A level extracted with other rules, or rules of several models, needs a SPEF of each corner.
+# arguments: rules file
+handoff_extraction_check = test "$$(basename "$(1)" .rules)" = $(HANDOFF_EXTRACTION) \
+  && test "$$(grep -c '^DensityModel' "$(1)")" -eq 1 \
+  || { echo "$(1): not the one extraction corner of $(HANDOFF_EXTRACTION).rules"; exit 1; }
+
 handoff-copy:
+	@test -n "$(call handoff_revision,operand_store)" \
+	  || { echo "HANDOFF_TOP=$(HANDOFF_TOP) is no layout of the top: base (release 1.0) or counters (revision 1.1)"; exit 1; }
 	for input in $(HANDOFF_INPUTS); do test -s $$input || { echo "missing $$input: make signoff builds it"; exit 1; }; done
+	for level in $(HANDOFF_LEVELS); do \
+	  rules=$$($(call handoff_flow_value,$$level,RCX_RULES)); \
+	  $(call handoff_extraction_check,$$rules); \
+	done
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_WORK) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS))
-	cp $(call flow_results,bank_partition)/6_final.gds $(HANDOFF_DIR)/bank_partition/bank_partition.gds
-	for level in $(HANDOFF_LEVELS); do \
-	  results=$(call flow_results,$$level); \
-	  cp $$results/6_final.v $(HANDOFF_DIR)/$$level/$$level.v || exit 1; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $$results/6_final.spef $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef || exit 1; \
-	  done; \
-	done
-	cp $(call flow_results,bank_partition)/bank_partition.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(call flow_results,bank_partition)/bank_partition_$(corner).lib) \
+	cp $(call handoff_results,bank_partition)/6_final.gds $(HANDOFF_DIR)/bank_partition/bank_partition.gds
+	$(call handoff_copy_level,bank_partition)
+	$(call handoff_copy_level,operand_store)
+	cp $(call handoff_results,bank_partition)/bank_partition.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,bank_partition)/bank_partition_$(corner).lib) \
 	  $(HANDOFF_DIR)/bank_partition/
 
 # cell hierarchy and layers of each GDS
@@ -53,7 +78,7 @@ HANDOFF_GDS_operand_store = --top operand_store --expect bank_partition=4 --expe
 handoff-gds-operand_store: handoff-merge-operand_store
 
 handoff-merge-operand_store:
-	$(HANDOFF_PYTHON) scripts/handoff_gds.py merge $(call flow_results,operand_store)/6_final.gds \
+	$(HANDOFF_PYTHON) scripts/handoff_gds.py merge $(call handoff_results,operand_store)/6_final.gds \
 	  --block bank_partition=$(HANDOFF_DIR)/bank_partition/bank_partition.gds --out $(HANDOFF_DIR)/operand_store/operand_store.gds
 
 handoff-gds-%:
@@ -90,24 +115,35 @@ handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),\
 	  cat $(HANDOFF_DIR)/$$level/$${level}_sdc.txt; \
 	done; exit $$status
 
-# size and checksum of every file of the hand-off
+# size, checksum and revision of every file of the hand-off
+handoff_release = $(lastword $(call handoff_revision,$(1)))
+
 handoff-manifest:
 	cd $(HANDOFF_DIR) && { \
-	  echo "# sha256, bytes and path of every file (written by make handoff)"; \
+	  echo "# sha256, bytes, revision and path of every file (written by make handoff)"; \
+	  $(foreach level,$(HANDOFF_LEVELS),\
+	    echo "# $(level): $(call handoff_revision,$(level)), layout $(call flow_relative,$(call handoff_results,$(level)))";) \
+	  echo "# parasitics: one SPEF a level, the kit's one extraction corner ($(HANDOFF_EXTRACTION).rules), for every corner"; \
 	  find . -type f ! -name manifest.txt | sed 's|^\./||' | sort | while read -r file; do \
-	    echo "$$(sha256sum "$$file" | cut -d ' ' -f 1) $$(stat -c %s "$$file") $$file"; \
-	  done | awk '{ printf "%s %12d %s\n", $$1, $$2, $$3 }'; \
+	    case $$file in $(foreach level,$(HANDOFF_LEVELS),($(level)/*) release=$(call handoff_release,$(level));;) \
+	      (*) release=-;; esac; \
+	    echo "$$(sha256sum "$$file" | cut -d ' ' -f 1) $$(stat -c %s "$$file") $$release $$file"; \
+	  done | awk '{ printf "%s %12d %4s %s\n", $$1, $$2, $$3, $$4 }'; \
 	} > manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
-# Each check must fail on a bad input: a partition GDS short of one SRAM, the flow's own GDS of the top, the
-# partition's SDC as the timer wrote it and without its input delays, and a fast view that carries the slow
-# clock-to-output.
+# Each check must fail on a bad input: extraction rules of two corners, a partition GDS short of one SRAM, the
+# flow's own GDS of the top, the partition's SDC as the timer wrote it and without its input delays, and a fast
+# view that carries the slow clock-to-output.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 
 handoff-faults:
 	mkdir -p $(HANDOFF_FAULT)
-	if $(HANDOFF_PYTHON) scripts/handoff_gds.py list $(call flow_results,operand_store)/6_final.gds \
+	rules=$$($(call handoff_flow_value,operand_store,RCX_RULES)); \
+	{ cat $$rules; printf 'DensityModel 1\nEND DensityModel 1\n'; } > $(HANDOFF_FAULT)/$(HANDOFF_EXTRACTION).rules
+	if ( $(call handoff_extraction_check,$(HANDOFF_FAULT)/$(HANDOFF_EXTRACTION).rules) ); then \
+	  echo "rules of two corners passed"; exit 1; fi
+	if $(HANDOFF_PYTHON) scripts/handoff_gds.py list $(call handoff_results,operand_store)/6_final.gds \
 	  $(HANDOFF_GDS_operand_store) $(HANDOFF_GDS_OPTIONS) --out $(HANDOFF_FAULT)/operand_store_gds.txt; then \
 	  echo "the flow's GDS of the top passed"; exit 1; fi
 	grep -q 'bank_partition differs from' $(HANDOFF_FAULT)/operand_store_gds.txt
