@@ -950,3 +950,64 @@ The workload run prints two FIGURE lines, which sign-off reads as ``bench_access
      - the largest (sample edge - acceptance edge) of the reads in a conflict-free phase that starts with empty
        queues
      - at most 10
+
+Revision 1.1: request counters
+==============================
+
+Revision 1.1 adds the two request counters of *Operand store interface*, section Request counters, to the top. The
+partition does not change. The revision is made as a functional ECO on the routed database of release 1.0, which
+``make`` rebuilds from the frozen RTL, constraints and layout scripts, so release 1.0 keeps building and passing as
+it did. The RTL, reference model and testbench changes are patches in ``eco/request_counters/``, which ``make
+eco-source`` applies to a copy of the sources in ``build/eco/request_counters``.
+
+Structure
+---------
+
+Each event is registered beside the request port at the west end of the arm, by ``u_events``, and travels east in
+three registered stages to the counters. The third stage and the counters, ``u_control_core.u_accepted_counter``
+and ``u_control_core.u_stalled_counter``, sit beside the control port with the load decode and the read
+multiplexer, about 280 um east of the first stage. Only the two event wires cross the arm. The first stage reads
+``req_valid`` behind its input cell and ``req_ready`` in front of its port buffer, so the port path gains gate
+loads but no branch across the arm. The stages and counters are reset by the synchronized core reset. The control
+field register carries ``cfg_wdata[31:28]`` in four more ``cfg_clk`` flops, placed after the release-1.0 fields so
+that every existing bit keeps its register.
+
+The read multiplexer is built in front of the D pins of the read data register, with release 1.0's read logic as
+its input for every other address. It also sets the identification's two low bits. No start cell is removed, and
+the read data register keeps its clock gate.
+
+The change adds 74 scan flops (64 counter bits, six stage flops and four field bits) and 300 to 400 gates, so the
+ECO's estimate is 474 cells at most. About 600 nets are routed again: one for each new cell, about 80 start nets
+that the new logic reads or whose loads it changes (the read data D pins, the field register, the reset and
+handshake flags, two ports and the four upper data ports), and some 30 clock leaves, scan enables and chain links.
+The ECO's sign-off configuration bounds cells added at 948 and nets rerouted at 1,200, twice the estimates, and
+cells moved at 0.
+
+ECO flow
+--------
+
+``make final-operand_store_counters`` runs these steps on a copy of the release's ``6_final.odb``, as the layout
+variant ``counters`` of the top.
+
+#. The patched RTL is synthesized whole, as for release 1.0. This netlist is the reference of the equivalence
+   checks.
+#. The new logic alone (``eco/request_counters/layout_patch.sv``, built from the patched RTL's counter and event
+   modules) is synthesized with the same cells and register rules. Its ports are nets of the routed top, named from
+   the release's registers and ports.
+#. The ECO script removes the fill, locks every start cell and joins the new cells to those nets. Each new cell
+   starts at the mean place of the pins it connects, repeated until the places settle, with the three event stages
+   held beside the request port, halfway along the arm and beside the read data register. The placer then
+   legalizes the new cells among the locked ones.
+#. A new ``core_clk`` flop takes the leaf of the nearest start flop whose clock passes no clock gate, at most four
+   new flops a leaf. Where more are nearest to one leaf, as the counters and the third stage are, they are split
+   into groups of at most 16 by position, and each group gets a copy of the leaf buffer, hung on the tree net within
+   60 um whose arrival with the copy's delay comes closest to that of the leaf's own flops. The upper field bits
+   take the field register's gated clock.
+#. Each new flop joins a chain of its own clock at its nearest link, at most a third of the new ``core_clk`` flops
+   a chain, behind any hold buffers or inverter pairs already on the link. ``scan_chains.txt`` of the variant lists
+   the new order.
+#. Repair may only size the new cells and buffer their nets: start cells and the other start nets are held. Setup
+   is repaired to 0 ps and hold to the 8 ps of release 1.0's routed repair. The new and changed nets lose their
+   wires, and global and detailed routing route them again.
+#. Fill and supplies are placed again, and the flow's final report and GDS merge write the database, DEF, GDS,
+   netlist, SPEF and reports of revision 1.1.
