@@ -7,8 +7,9 @@ plan and shown to fail, and the plan was fixed. No limit was relaxed. R1 to R12 
 to S4 from a second review of the fixed plan. T1 to T4 come from a review, against the requirements and the plan
 alone, of a proposed change that asserted each reset asynchronously through a synchronizer built from flops with
 asynchronous set and reset. The review found the change unsafe (T2, T3), so it was withdrawn and the RTL checks
-wait for reset instead (see the plan, section Resets). The last column names the test or run and says whether it passes;
-the runs are recorded in ``runs/``.
+wait for reset instead (see the plan, section Resets). E1 to E6 come from a review of revision 1.1, which adds the
+request counters as a functional ECO, against the requirements and the released specification. The last column names
+the test or run and says whether it passes; the runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,51 @@ the runs are recorded in ``runs/``.
      - Withdrawn with the change. The plain synchronizer takes a short pulse as a full synchronous reset or not
        at all, and the interface gives each reset's minimum length.
      - testbench run resets at minimum length, passes
+   * - E1
+     - A write that only cleared left saturation 4.3 x 10^9 accepted requests away, beyond any testbench run, and
+       only ``cfg_wdata[27:0]`` reached the core. A counter that wrapped, or an upper bit stuck at 0, passed the
+       testbench, coverage and the mutants.
+     - medium
+     - A write loads all 32 bits, so a write of 0 clears. The control field register carries ``cfg_wdata[31:28]``
+       as well.
+     - testbench run counters, both counters loaded just below saturation and counted into it and past it, and
+       loads whose counts carry into bits 28 and 31, passes; the mutants drawn in the counters are caught
+   * - E2
+     - The new identification and read terms change every D cone of the read-data register, the old multiplexer
+       gates are swept and repair may resize start cells on touched nets, but the frozen table excepted only new
+       clock sinks, so the frozen check failed.
+     - medium
+     - The patch is built in front of the changed registers' D pins where it can be. Every removed, resized or new
+       clock cell is listed under the exceptions with a reason.
+     - the frozen check of the ECO's sign-off run, with its figures
+   * - E3
+     - An event reaches its counter N edges after the port, so requests accepted at the N edges before a load are
+       counted after it. A load rule stated at the port predicted 0 or 1 where the design gives up to N.
+     - low
+     - Reads and loads act at the counter. The interface gives N = 3, a window at the ports like that of the error
+       status, and exact reads while the request port is idle.
+     - testbench run counters, loads and reads in back-to-back traffic against the window and at the calibrated
+       core edge, a request at each edge around a load and a read, and idle reads, passes
+   * - E4
+     - The ECO wrote only a GDS, so the hand-off held a revision 1.1 layout beside release 1.0 netlist, SPEF and
+       Liberty. CI never applied the patch, so a broken patch first failed in ``make signoff``.
+     - medium
+     - The ECO is a flow variant that writes the database, DEF, GDS, netlist, SPEF and timing views, and the
+       hand-off takes the top's views from it. CI applies the patch and runs the ECO's function checks, synthesis
+       and equivalence.
+     - the ``make handoff`` manifest; CI
+   * - E5
+     - With the counters beside the control port, the first event stage lay 330 um east of the request port, so
+       ``req_ready``, the end of the worst port path, gained a long unregistered branch.
+     - low
+     - The first stage sits beside the request port and the later stages along the arm. Only the counters, their
+       load decode and the read multiplexer sit beside the control port.
+     - the ECO's timing at SS, the ``req_ready`` port path before and after
+   * - E6
+     - Whether the event stages are reset was not stated. With ``req_valid`` held through a core reset, the stall
+       count afterwards is 1 with reset stages and N + 1 without.
+     - low
+     - The stages are reset by the synchronized core reset. The interface states which edge after a core reset
+       counts.
+     - testbench run counter_resets, a request held through a core reset, a cfg reset and both, an access in the
+       first cycle after each, and idle reads that give exactly one stall cycle after a core reset, passes

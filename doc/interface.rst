@@ -7,6 +7,10 @@ The operand store has a request port and a valid-only response port on ``core_cl
 at the rising edge of its clock. Cycle counts below are rising edges of ``core_clk``, and E0 to E7 are the pipeline
 edges of *Tapaculo-RF design plan*, section Pipeline.
 
+Two revisions are specified. Revision 1.1 adds two request counters to the control registers and raises the
+revision number in the identification register. Everything else is the same in release 1.0 and revision 1.1, and
+the rows and sections that apply to one revision alone say so.
+
 Top ports
 =========
 
@@ -297,8 +301,8 @@ Control registers
    * - 0x00
      - identification
      - read
-     - 0x5452_4601
-     - constant, writes ignored
+     - 0x5452_4601 (release 1.0), 0x5452_4602 (revision 1.1)
+     - constant, writes ignored. The low byte is the revision.
    * - 0x01
      - ``SPLIT``
      - read, write
@@ -309,7 +313,17 @@ Control registers
      - read, write clears
      - 0
      - bit 31 valid, bits 14:8 warp, bits 7:0 tag, other bits 0. A write of any data clears it.
-   * - 0x03 to 0x7F
+   * - 0x03
+     - accepted requests (revision 1.1)
+     - read, write loads
+     - 0
+     - see Request counters
+   * - 0x04
+     - stall cycles (revision 1.1)
+     - read, write loads
+     - 0
+     - see Request counters
+   * - 0x05 to 0x7F (release 1.0: 0x03 to 0x7F)
      - none
      -
      -
@@ -320,7 +334,8 @@ Control registers
      - unloaded
      - a write stores ``cfg_wdata[27:0]`` and marks the warp loaded, a read returns 0
 
-``SPLIT``, the error status and the loaded flags are reset by core reset. Descriptor contents are not reset.
+``SPLIT``, the error status, the loaded flags and the request counters are reset by core reset. Descriptor contents
+are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -360,6 +375,64 @@ Seen from the ports, an error of a request answered before ``cfg_req`` rose for 
 After the clear, the first request accepted after ``cfg_ack`` rose with an error lane is recorded, unless a request
 still in flight during the clear was recorded first.
 
+Request counters
+----------------
+
+Revision 1.1 counts two events at the request port. An accepted request is a rising edge of ``core_clk`` at which
+``req_valid`` and ``req_ready`` are both high, and a stall cycle is a rising edge at which ``req_valid`` is high and
+``req_ready`` is low. Register 0x03 counts accepted requests and register 0x04 stall cycles, whatever holds
+``req_ready`` low: a full partition queue after bank conflicts, the cycle of a descriptor write, or the end of a
+core reset (see below). Release 1.0 has neither register.
+
+Both counters are 32 bits wide and saturate, so a counter at 0xFFFF_FFFF stays there and never wraps. A read
+returns all 32 bits. A write loads the counter with all 32 bits of ``cfg_wdata``, so a write of 0 clears it. For
+this the control port carries ``cfg_wdata[31:28]`` to the core as well, and a descriptor write still ignores these
+bits.
+
+An event is added to its counter N = 3 edges after the port edge at which it happens, so an event at port edge e
+reaches the counter at edge e + 3. A read or a load acts at the core edge p at which the core performs the control
+access. Edge p lies after ``cfg_req`` rises and before ``cfg_ack`` rises. The number of edges from ``cfg_req`` to p
+depends on the phase of the two clocks, and in silicon on whether a synchronizer stage goes metastable, but not on
+the address or the direction of the access. For a descriptor write, p is the edge at which ``req_ready`` is sampled
+low for it.
+
+* A read returns the count as it stands before edge p. It holds every event up to port edge p - 4 and none from
+  port edge p - 3 on.
+* A load sets the counter to ``cfg_wdata`` at edge p. An event that reaches the counter at that edge (port edge
+  p - 3) is counted after the load, so the counter becomes ``cfg_wdata`` + 1, or stays at 0xFFFF_FFFF when that
+  value was loaded. Events of later port edges are added to the loaded value.
+
+Seen from the ports, this gives a window like that of the error status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event
+     - read
+     - load
+   * - at a port edge followed by at least N more ``core_clk`` edges before ``cfg_req`` rises
+     - in the value read
+     - overwritten
+   * - at a port edge after ``cfg_ack`` rose
+     - not in the value read
+     - counted after the load
+   * - any other
+     - either
+     - either
+
+When ``req_valid`` has been low at the last N + 1 = 4 edges of ``core_clk`` before ``cfg_req`` rises and stays low
+until ``cfg_ack`` rises, no event falls in the window. A read then returns the exact count and a load leaves exactly
+``cfg_wdata``.
+
+Core reset sets both counters to 0 at the edge at which the synchronized reset acts (the 3rd after ``core_rst_n``
+falls, see Core reset timing) and drops every event still on its way to them. No event is counted while the
+synchronized reset is active, up to the 2nd edge after ``core_rst_n`` rises. At the next edge ``req_ready`` is
+still low, because the run flag is set at that edge, so a request held through the reset counts exactly one stall
+cycle and is accepted and counted at the edge after. A cfg reset alone changes neither counter nor the events on
+their way, and counting goes on through it. A control access in the first cycle after either reset behaves as in
+release 1.0.
+
 Requests that meet
 ==================
 
@@ -389,6 +462,8 @@ Requests that meet
      - ``req_ready`` is low for one core cycle, no request is lost or reordered
    * - control access during a reset of either domain
      - see Resets
+   * - request counter read or loaded while requests arrive (revision 1.1)
+     - see Request counters
 
 A request reads its descriptor, its warp's loaded flag and ``SPLIT`` once, at its E1. E1 is the first rising edge
 after acceptance at which ``req_ready`` is sampled high, which is E0 + 1 unless the store is holding. Later control
@@ -434,6 +509,9 @@ domain. Each synchronized reset also crosses into the other domain. Both clocks 
    * - ``SPLIT``, error status, loaded flags
      - 8, cleared, every warp unloaded
      - unchanged
+   * - request counters (revision 1.1)
+     - 0, see Request counters
+     - unchanged, counting goes on
    * - descriptor and bank SRAM contents
      - kept
      - kept
