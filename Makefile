@@ -168,14 +168,25 @@ signoff:
 	exit $$status
 
 # what CI runs on every landing
-CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \
+CHECKS := signoff-lock cases-check xcheck eco-source function-tops function-bank_partition equiv \
   place-check-bank_partition floorplan-check early-bank_partition early-operand_store \
-  eco-source function-operand_store_counters synth-operand_store_counters equiv-operand_store_counters \
-  xcheck-operand_store_counters
+  synth-operand_store_counters equiv-operand_store_counters xcheck-operand_store_counters
+
+# the function checks of release 1.0's top and of revision 1.1 side by side, to hold CI near its 20 minutes
+function-tops:
+	mkdir -p build/logs
+	status=0; \
+	$(MAKE) --no-print-directory function-operand_store_counters > build/logs/function_operand_store_counters.log 2>&1 \
+	  & counters=$$!; \
+	$(MAKE) --no-print-directory function-operand_store || status=1; \
+	wait $$counters || status=1; \
+	tail -n 25 build/logs/function_operand_store_counters.log; \
+	exit $$status
 
 test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock bench function-operand_store \
   function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all \
+  function-tops \
   layout-checks
