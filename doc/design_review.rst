@@ -185,7 +185,8 @@ the test or run and says whether it passes; the runs are recorded in ``runs/``.
      - medium
      - The patch is built in front of the changed registers' D pins where it can be. Every removed, resized or new
        clock cell is listed under the exceptions with a reason.
-     - the frozen check of the ECO's sign-off run, with its figures
+     - the frozen check of the ECO's sign-off run: 571 cells added, none removed, resized or moved, 724 nets
+       rerouted, 79 clock tree changes excepted (run R24), passes
    * - E3
      - An event reaches its counter N edges after the port, so requests accepted at the N edges before a load are
        counted after it. A load rule stated at the port predicted 0 or 1 where the design gives up to N.
@@ -201,14 +202,16 @@ the test or run and says whether it passes; the runs are recorded in ``runs/``.
      - The ECO is a flow variant that writes the database, DEF, GDS, netlist, SPEF and timing views, and the
        hand-off takes the top's views from it. CI applies the patch and runs the ECO's function checks, synthesis
        and equivalence.
-     - the ``make handoff`` manifest; CI
+     - the ``make handoff`` manifest names revision 1.1 for every top file (run R25); CI applies the patch, and a
+       patch that does not apply exactly fails it; passes
    * - E5
      - With the counters beside the control port, the first event stage lay 330 um east of the request port, so
        ``req_ready``, the end of the worst port path, gained a long unregistered branch.
      - low
      - The first stage sits beside the request port and the later stages along the arm. Only the counters, their
        load decode and the read multiplexer sit beside the control port.
-     - the ECO's timing at SS, the ``req_ready`` port path before and after
+     - the ECO's timing at SS: the ``req_ready`` output setup slack from +126.3 ps (release 1.0) to +113.2 ps
+       (run R24), passes
    * - E6
      - Whether the event stages are reset was not stated. With ``req_valid`` held through a core reset, the stall
        count afterwards is 1 with reset stages and N + 1 without.

@@ -52,6 +52,10 @@ check. Both levels are signed off; the top's static IR drop is 0.59% (VDD) and 0
 grid of the Power section (run R20). Not run: a DRC of the die's other windows than the 248 the command draws, and
 timing of the SRAMs with other than their typical views.
 
+Revision 1.1 (section Revision 1.1) is built from release 1.0 by its ECO; its closing build (runs R24 and R25,
+commit 0b298d2) passes sign-off and the release bars with the partition, and leaves the release's outlines as
+they are.
+
 Levels and names
 ================
 

@@ -282,6 +282,26 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 30,753
      - 4,125
+   * - R24
+     - all three
+     - make signoff of revision 1.1, fresh clone, SIGNOFF PASS at all three
+     - +31.7, +60.6, +60.6
+     - 0
+     - +4.9, +4.9, +4.9
+     - (53)
+     - 0
+     - 33,298, 30,182, 30,753
+     - 5,619, 4,051, 4,125
+   * - R25
+     - bank_partition, operand_store_counters
+     - release runs; SIGNOFF PASS at both
+     - +31.7, +60.6
+     - 0
+     - +4.9, +4.9
+     - (53)
+     - 0
+     - 33,298, 30,753
+     - 5,619, 4,125
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
@@ -289,5 +309,5 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r10_top_to_gds.rst``, R11 ``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``, R13
 ``r13_reset_checks.rst``, R14 ``r14_partition_hold_repair.rst``, R15 ``r15_top_partition_grid.rst``, R16
 ``r16_top_sram_grid.rst``, R17 ``r17_clean_signoff.rst``, R18 ``r18_closing_signoff.rst``, R19 ``r19_release.rst``, R20
-``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
+``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25 ``r24_counters_closing.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
 ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the runs are in ``runs/images``.

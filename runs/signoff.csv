@@ -30,3 +30,19 @@ operand_store,setup_slack_ns,0.060643
 operand_store,synth_cells,14131
 operand_store,timed_endpoints,35838
 operand_store,wire_length_um,1.29456e+06
+operand_store_counters,bench_access_rate_pct,100
+operand_store_counters,bench_cycles,3588
+operand_store_counters,bench_read_latency_cycles,7
+operand_store_counters,cell_area_um2,4125.25
+operand_store_counters,core_area_um2,116491
+operand_store_counters,die_area_um2,117983
+operand_store_counters,excepted_endpoints,1584
+operand_store_counters,exceptions,14
+operand_store_counters,hold_slack_ns,0.004925
+operand_store_counters,max_delays_ns,11
+operand_store_counters,period_ns,1
+operand_store_counters,power_mw,265.147
+operand_store_counters,setup_slack_ns,0.060617
+operand_store_counters,synth_cells,14541
+operand_store_counters,timed_endpoints,36154
+operand_store_counters,wire_length_um,1.30663e+06

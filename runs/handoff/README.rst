@@ -1,14 +1,19 @@
-Hand-off of release 1.0
-=======================
+Hand-off of revision 1.1
+========================
 
-The files here are copies of what ``make handoff HANDOFF_TOP=base`` wrote for release 1.0 on a rebuild of commit
-480162d, the build of runs R21 and R22: ``manifest.txt`` (size, SHA-256 and revision of every view), and for each
-level the GDS listing (``LEVEL_gds.txt``), the check of the standalone SDC files against the project's constraints
-(``LEVEL_sdc.txt``) and the check of the timing views (``LEVEL_liberty.txt``). They are rewritten by ``make
-handoff``, and the views themselves are not committed.
+The files here are copies of what ``make handoff`` wrote on the closing build of revision 1.1 (run R24, commit
+0b298d2, a fresh clone with an empty build folder): ``manifest.txt`` (size, SHA-256 and revision of every view),
+and for each level the GDS listing (``LEVEL_gds.txt``), the check of the standalone SDC files against the project's
+constraints (``LEVEL_sdc.txt``) and the check of the timing views (``LEVEL_liberty.txt``). They are rewritten by
+``make handoff``, and the views themselves are not committed.
 
-The target took 204 s and wrote 34 files of 462 MB, and ``make handoff-faults`` then showed every check failing on
-its bad input. Each view is the same file as in the hand-off of run R22, with two exceptions. Each level's SPEF is
-handed off once, as ``LEVEL_rcx_patterns.spef``, where R22 gave the same file under the name of each corner. The
-two GDS files hold the date on which they were written, so their checksums differ, but their listings are the
-same as R22's shape for shape. The three reports of each level equal those of R22.
+The target took 143 s and wrote 34 files of 444 MB. The top (``operand_store``) is handed off from the ECO's
+layout of revision 1.1 and the partition (``bank_partition``) from its release-1.0 layout, which revision 1.1 does
+not change; the manifest names the revision of each file. Each level's SPEF is handed off once, as
+``LEVEL_rcx_patterns.spef``, because the kit has one extraction corner. The SDC check passes in all six runs of each
+level. The resolved port budgets cost ports up to 43.6 ps of setup slack at TT and 40.7 ps at SS against the
+project's SDC at the top, and up to 15.3 ps in the partition.
+
+``make handoff HANDOFF_TOP=base`` writes release 1.0's hand-off again. On a rebuild of commit 480162d it gave the
+views of run R22 file for file, with each level's SPEF once under the extraction corner's name and the two GDS
+files differing only in the date that they hold.
