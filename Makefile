@@ -15,9 +15,6 @@ include tools/handoff.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/integration.mk
-include scripts/eco.mk
-include tools/eco.mk
-include tools/counters_layout.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -39,18 +36,13 @@ help:
 	@echo "make function-LEVEL  the sign-off command's function checks of one level"
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
-	@echo "make signoff         every level and revision 1.1 from a clean checkout to sign-off"
+	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make layout-checks   the project's own checks on both final layouts"
 	@echo "make cell-classes    placed cells of both levels by class"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
 	@echo "make ir-check        the top's static drop with the macros' current spread, after the top's sign-off run"
-	@echo "make eco-source      the release sources with the patches of revision 1.1 applied, in build/eco"
-	@echo "make synth-operand_store_counters  synthesis of the patched top"
-	@echo "make equiv-operand_store_counters  equivalence of the patched top's netlist with its RTL"
-	@echo "make function-operand_store_counters  the sign-off command's function checks of the patched top"
-	@echo "make signoff-eco     revision 1.1 from the release's routed top to sign-off, the last part of make signoff"
 
 # rtl
 lint:
@@ -113,11 +105,12 @@ floorplan-check: def-bank_partition
 
 # every level from a clean checkout to GDS and the sign-off command, with the project's own checks
 # The partition's sign-off run goes on beside the top's layout, and the top's run waits for it, since the top's
-# levels check reads it. The top's own IR check reads the top's run. Both levels are judged even when one fails, and the target fails if any step did. The runs
-# record their figures in runs/signoff.csv, which is committed after a run that moved them.
+# levels check reads it. The top's own IR check reads the top's run. Both levels are judged even when one fails,
+# and the target fails if any step did. The runs record their figures in runs/signoff.csv, which is committed after
+# a run that moved them.
 SIGNOFF_RECORD ?= --record
 
-signoff-all:
+signoff:
 	$(MAKE) synth equiv xcheck
 	$(MAKE) views-bank_partition
 	$(MAKE) floorplan-check
@@ -140,53 +133,13 @@ layout-checks:
 	  clock-report cell-shares-operand_store utilization-bank_partition cell-classes-bank_partition \
 	  cell-classes-operand_store
 
-# Release 1.0 and revision 1.1 together. The tops are judged side by side once the partition has passed its own
-# run, which both read; every run and check is judged when one of them fails.
-SIGNOFF_JOBS_ECO ?= $(SIGNOFF_JOBS)
-
-signoff:
-	$(MAKE) synth equiv xcheck synth-operand_store_counters equiv-operand_store_counters xcheck-operand_store_counters
-	$(MAKE) views-bank_partition
-	$(MAKE) floorplan-check
-	mkdir -p build/logs
-	status=0; \
-	signoff run signoff/bank_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/bank_partition \
-	  > build/logs/signoff_bank_partition.log 2>&1 & partition=$$!; \
-	$(MAKE) final-operand_store final-operand_store_counters || { wait $$partition; exit 1; }; \
-	$(MAKE) layout-checks || status=1; \
-	$(MAKE) layout-checks-operand_store_counters || status=1; \
-	wait $$partition || status=1; \
-	tail -n 3 build/logs/signoff_bank_partition.log; \
-	signoff run signoff/operand_store_counters.toml -j $(SIGNOFF_JOBS_ECO) $(SIGNOFF_RECORD) \
-	  --out build/signoff/operand_store_counters > build/logs/signoff_operand_store_counters.log 2>&1 & eco=$$!; \
-	signoff run signoff/operand_store.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/operand_store \
-	  || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/logs/signoff_operand_store_counters.log; \
-	$(MAKE) -k ir-check || status=1; \
-	$(MAKE) -k ir-check-operand_store_counters || status=1; \
-	exit $$status
-
 # what CI runs on every landing
-CHECKS := signoff-lock cases-check xcheck eco-source function-tops function-bank_partition equiv \
-  place-check-bank_partition floorplan-check early-bank_partition early-operand_store \
-  synth-operand_store_counters equiv-operand_store_counters xcheck-operand_store_counters
-
-# the function checks of release 1.0's top and of revision 1.1 side by side, to hold CI near its 20 minutes
-function-tops:
-	mkdir -p build/logs
-	status=0; \
-	$(MAKE) --no-print-directory function-operand_store_counters > build/logs/function_operand_store_counters.log 2>&1 \
-	  & counters=$$!; \
-	$(MAKE) --no-print-directory function-operand_store || status=1; \
-	wait $$counters || status=1; \
-	tail -n 25 build/logs/function_operand_store_counters.log; \
-	exit $$status
+CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \
+  place-check-bank_partition floorplan-check early-bank_partition early-operand_store
 
 test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock bench function-operand_store \
-  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff signoff-all \
-  function-tops \
+  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff \
   layout-checks

@@ -19,6 +19,8 @@
     "rtl/partition_queue.sv",
     "rtl/pass_through.sv",
     "rtl/read_crossbar.sv",
+    "rtl/request_counter.sv",
+    "rtl/request_events.sv",
     "rtl/request_input.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/response_merge.sv",
@@ -69,7 +71,9 @@
       "+test=passthrough",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=counters",
+      "+test=counter_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,13 +8,11 @@ inside it. This page gives what the core's integrator needs beyond *Operand stor
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and fails if an input is missing. The
-top is taken from the layout of revision 1.1, which the request-counter ECO writes into
-``build/flow/results/asap7/operand_store/counters`` from the routed top of release 1.0. The partition is the same in
-both revisions and is taken from its release 1.0 layout. ``make handoff HANDOFF_TOP=base`` hands off release 1.0
-from the final layouts that ``make signoff`` builds. Nothing of it is committed. Each level's folder holds the files
-below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF`` and
-``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size, SHA-256 and revision (1.0 or 1.1)
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and fails if an input is missing. Both
+levels are taken from the layouts of the revision that the checkout builds (revision 1.2 on main; revisions 1.1 and
+1.0 from their release commits), from the final layouts that ``make signoff`` builds. Nothing of it is committed.
+Each level's folder holds the files below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF`` and
+``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size, SHA-256 and revision
 of every file, and the layout that each level was taken from. The manifest and the check reports of release 1.0 are
 kept in ``runs/handoff/``.
 

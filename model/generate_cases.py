@@ -4,9 +4,9 @@ import random
 from pathlib import Path
 
 from operand_store_model import (
-    LANES, WORD_MASK, REG_IDENTIFICATION, REG_SPLIT, REG_ERROR, REG_DESCRIPTOR, IDENTIFICATION,
-    Control, Descriptor, Memory, Pipeline, Request, address_stage, functional_response, run_phase,
-    swizzle_bits,
+    LANES, WORD_MASK, REG_IDENTIFICATION, REG_SPLIT, REG_ERROR, REG_ACCEPTED, REG_STALLED, REG_DESCRIPTOR,
+    IDENTIFICATION, COUNTER_MAX, Control, Descriptor, Memory, Pipeline, Request, address_stage,
+    functional_response, run_phase, swizzle_bits,
 )
 
 COMMAND = "python3 model/generate_cases.py"
@@ -43,6 +43,7 @@ class Case:
         self.words = []
         self.requests = 0
         self.labels = 0
+        self.held_through_reset = False
 
     # control port
     def cfg_write(self, address, data, reload=False):
@@ -51,6 +52,8 @@ class Case:
         self.control.write(address, data)
 
     def cfg_read(self, address, expected=None, mask=0xFFFF_FFFF):
+        if address in (REG_ACCEPTED, REG_STALLED):
+            assert mask != 0xFFFF_FFFF or address not in self.control.counters.unknown, (self.name, hex(address))
         if expected is None:
             expected = self.control.read(address)
         elif mask == 0xFFFF_FFFF and not self.control.error_unknown:
@@ -76,6 +79,7 @@ class Case:
         self.words.append(OP_CORE_RESET << 56 | length_ps)
         self.control.reset()
         self.pipeline.reset()
+        self.held_through_reset = True
 
     # request traffic
     def phase(self, requests, kind=PHASE_TIMED, async_writes=()):
@@ -85,6 +89,11 @@ class Case:
             if address >= REG_DESCRIPTOR:
                 assert address - REG_DESCRIPTOR not in used_warps
         reference = self._reference_responses(requests)
+
+        # the first request is presented during the reset and stalls once at its end
+        if self.held_through_reset:
+            self.held_through_reset = False
+            self.control.counters.add(REG_STALLED)
         timings, responses = run_phase(self.pipeline, requests)
         for expected, response in zip(reference, responses):
             assert expected.tag == response.tag
@@ -99,6 +108,10 @@ class Case:
             self._request(request, responses[index], timing)
         for _, address, data in async_writes:
             self.control.write(address, data)
+
+            # the cycle of a descriptor write that lowers req_ready is not in the cycle model
+            if address >= REG_DESCRIPTOR:
+                self.control.counters.unknown.add(REG_STALLED)
         self.wait_idle()
         return timings, responses
 
@@ -289,6 +302,8 @@ def build_workload(directory):
     latencies = [t.sample - t.accept for t, r in zip(timings, requests) if not r.write]
     assert max(latencies) == 7 and min(latencies) == 7
     case.cfg_read(REG_ERROR, 0)
+    case.cfg_read(REG_ACCEPTED, case.requests)
+    case.cfg_read(REG_STALLED, 0)
     return case.write(directory)
 
 
@@ -330,7 +345,11 @@ def build_conflicts(directory):
     assert [t.accept for t in timings] == list(range(13))
     assert timings[-1].sample == 12 + 7 + 1
 
-    # back-to-back conflicts at each depth of the stall pattern
+    # back-to-back conflicts at each depth of the stall pattern, both counters started near saturation
+    case.cfg_read(REG_ACCEPTED)
+    case.cfg_read(REG_STALLED)
+    case.cfg_write(REG_ACCEPTED, COUNTER_MAX - 40)
+    case.cfg_write(REG_STALLED, COUNTER_MAX - 20)
     for k, count, bank_of in ((2, 16, lambda i: 1), (2, 16, lambda i: 4 * (i % 4)), (3, 12, lambda i: 9),
                               (4, 10, lambda i: (i * 7) % 16), (16, 6, lambda i: 12)):
         case.label()
@@ -340,6 +359,12 @@ def build_conflicts(directory):
             request = traffic.request(flat, traffic.conflict_lanes(flat, bank_of(index), k, low_rows), write)
             requests.append(request)
         timings, _ = case.phase(requests)
+    assert case.control.read(REG_ACCEPTED) == COUNTER_MAX
+    assert case.control.read(REG_STALLED) == COUNTER_MAX
+    case.cfg_read(REG_ACCEPTED, COUNTER_MAX)
+    case.cfg_read(REG_STALLED, COUNTER_MAX)
+    case.cfg_write(REG_ACCEPTED, 0)
+    case.cfg_write(REG_STALLED, 0)
 
     # mixed conflicts with gaps
     case.label()
@@ -375,6 +400,8 @@ def build_conflicts(directory):
                 lanes[lane] = (banks[0], row)
             requests.append(traffic.request(flat, lanes, index % 4 == 2))
         case.phase(requests)
+        case.cfg_read(REG_ACCEPTED)
+        case.cfg_read(REG_STALLED)
 
     # broadcast reads
     case.label()
@@ -450,10 +477,19 @@ def build_control(directory):
         case.cfg_write(REG_SPLIT, value)
         case.cfg_read(REG_SPLIT)
     case.cfg_read(REG_ERROR, 0)
-    for address in (0x03, 0x04, 0x10, 0x55, 0x7F):
+    for address in (0x05, 0x10, 0x55, 0x7F):
         case.cfg_write(address, 0xA5A5_5A5A)
         case.cfg_read(address, 0)
     case.cfg_read(REG_SPLIT, 8)
+    for address in (REG_ACCEPTED, REG_STALLED):
+        case.cfg_read(address, 0)
+        for value in (0xA5A5_5A5A, 0x5A5A_A5A5, 0xFFFF_FFFF, 0x8000_0001, 0):
+            case.cfg_write(address, value)
+            case.cfg_read(address, value)
+    case.cfg_write(REG_ACCEPTED, 0xF000_0000)
+    case.cfg_read(REG_STALLED, 0)
+    case.cfg_read(REG_ACCEPTED, 0xF000_0000)
+    case.cfg_write(REG_ACCEPTED, 0)
 
     # unloaded warps are out of window
     case.label()
@@ -487,6 +523,8 @@ def build_control(directory):
         requests.append(traffic.request(warp, lanes, index % 5 == 3, gap=rng.choice([0, 0, 2])))
     case.phase(requests)
     case.cfg_read(REG_ERROR, 0)
+    case.cfg_read(REG_ACCEPTED, case.requests)
+    case.cfg_read(REG_STALLED)
 
     # a descriptor write replaces the entry, upper data bits ignored
     case.label()
@@ -605,11 +643,18 @@ def build_control(directory):
     async_writes = [(index, REG_DESCRIPTOR + 9, (other_old if index % 80 == 20 else other_new).word())
                     for index in (20, 90, 160, 230)]
     case.phase(requests, PHASE_UNTIMED, async_writes=async_writes)
+
+    # the stall cycles of the descriptor writes are checked against the ports by the testbench
+    case.cfg_read(REG_STALLED, 0, 0)
+    case.cfg_write(REG_STALLED, 0x0123_4567)
+    case.cfg_read(REG_STALLED, 0x0123_4567)
     other = Warp(case, 9, other_new, False)
     requests = [traffic.request(other, [rng.randrange(other.window_words()) for _ in range(LANES)], False)
                 for _ in range(6)]
     case.phase(requests)
     case.cfg_read(REG_ERROR, 0)
+    case.cfg_read(REG_ACCEPTED)
+    case.cfg_read(REG_STALLED, 0x0123_4567)
 
     # first request after a core reset finds every warp unloaded
     case.label()
@@ -621,6 +666,8 @@ def build_control(directory):
     case.phase(requests)
     probe = requests[0]
     case.cfg_read(REG_SPLIT, 8)
+    case.cfg_read(REG_ACCEPTED, 2)
+    case.cfg_read(REG_STALLED, 1)
     case.cfg_read(REG_ERROR, 1 << 31 | storm.number << 8 | probe.tag)
     case.descriptor(storm.number, storm.descriptor)
     requests = [traffic.request(storm, [(bank, 2) for bank in range(16)], False),
@@ -690,6 +737,8 @@ def build_random(directory, seed):
         case.phase(requests)
         case.cfg_read(REG_ERROR)
         case.cfg_write(REG_ERROR, 0)
+        case.cfg_read(REG_ACCEPTED, case.requests)
+        case.cfg_read(REG_STALLED)
         if phase_index == 1:
             split = rng.choice([split - 1, split + 1])
             case.cfg_write(REG_SPLIT, split)
@@ -710,6 +759,8 @@ def build_resets(directory):
     case.phase(preload_rows(traffic, preload, range(64, 128))
                + preload_rows(traffic, preload_shared, range(224, 256)))
     case.cfg_read(REG_ERROR, 0)
+    case.cfg_read(REG_ACCEPTED, case.requests)
+    case.cfg_read(REG_STALLED)
     case.mark()
     requests = []
     for index in range(240):

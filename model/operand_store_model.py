@@ -13,13 +13,17 @@ QUEUE_DEPTH = 2
 TAG_FIFO_DEPTH = 8
 WARPS = 128
 
-IDENTIFICATION = 0x5452_4601
+IDENTIFICATION = 0x5452_4602
 SPLIT_RESET = 8
 SPLIT_MAX = 16
+COUNTER_MAX = 0xFFFF_FFFF
+EVENT_LAG = 3
 
 REG_IDENTIFICATION = 0x00
 REG_SPLIT = 0x01
 REG_ERROR = 0x02
+REG_ACCEPTED = 0x03
+REG_STALLED = 0x04
 REG_DESCRIPTOR = 0x80
 
 
@@ -115,11 +119,54 @@ def address_stage(request, descriptor, loaded, split):
     return targets, error
 
 
+class RequestCounters:
+    """Accepted requests and stall cycles, each event EVENT_LAG edges behind its port edge."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = {REG_ACCEPTED: 0, REG_STALLED: 0}
+        self.stages = deque([(False, False)] * EVENT_LAG)
+        self.unknown = set()
+
+    def idle(self):
+        return not any(accepted or stalled for accepted, stalled in self.stages)
+
+    def read(self, address):
+        return self.values[address]
+
+    def edge(self, accepted, stalled, loads=None):
+        """One core edge with the events of this port edge; loads (address -> data) act at the same edge."""
+        arriving = self.stages.popleft()
+        self.stages.append((accepted, stalled))
+        for address, data in (loads or {}).items():
+            self.values[address] = data & COUNTER_MAX
+            self.unknown.discard(address)
+
+        # the event that arrives at the edge of a load counts after it
+        for address, event in zip((REG_ACCEPTED, REG_STALLED), arriving):
+            if event:
+                self.values[address] = min(self.values[address] + 1, COUNTER_MAX)
+
+    def add(self, address):
+        """An event that the cycle model does not see, such as a request held through a core reset."""
+        assert self.idle()
+        self.values[address] = min(self.values[address] + 1, COUNTER_MAX)
+
+    def load(self, address, data):
+        """A load at an edge that no event reaches, as when the request port is idle."""
+        assert self.idle()
+        self.values[address] = data & COUNTER_MAX
+        self.unknown.discard(address)
+
+
 class Control:
-    """Core-domain control state: split, descriptors, loaded flags and error status."""
+    """Core-domain control state: split, descriptors, loaded flags, error status and request counters."""
 
     def __init__(self):
         self.descriptors = {}
+        self.counters = RequestCounters()
         self.reset()
 
     def reset(self):
@@ -128,6 +175,7 @@ class Control:
         self.loaded = set()
         self.error = None
         self.error_unknown = False
+        self.counters.reset()
 
     def descriptor(self, warp):
         return self.descriptors.get(warp, Descriptor())
@@ -138,6 +186,8 @@ class Control:
         elif address == REG_ERROR:
             self.error = None
             self.error_unknown = False
+        elif address in (REG_ACCEPTED, REG_STALLED):
+            self.counters.load(address, data)
         elif address >= REG_DESCRIPTOR:
             warp = address - REG_DESCRIPTOR
             self.descriptors[warp] = Descriptor.from_word(data & 0xFFF_FFFF)
@@ -153,6 +203,8 @@ class Control:
                 return 0
             warp, tag = self.error
             return 1 << 31 | warp << 8 | tag
+        if address in (REG_ACCEPTED, REG_STALLED):
+            return self.counters.read(address)
         return 0
 
     def record_error(self, warp, tag):
@@ -318,13 +370,15 @@ class Pipeline:
 
     def idle(self):
         return (self.input_stage is None and self.descriptor_stage is None and self.dispatch_stage is None
-                and not self.tags and all(partition.empty() for partition in self.partitions))
+                and not self.tags and all(partition.empty() for partition in self.partitions)
+                and self.control.counters.idle())
 
     def edge(self, presented):
         """One core_clk edge; returns (accepted, response loaded into the response register)."""
         self.edges += 1
         hold = self.hold()
         accepted = presented is not None and not hold
+        self.control.counters.edge(accepted, presented is not None and hold)
 
         # merge
         response = None

@@ -2,8 +2,9 @@ import random
 import unittest
 
 from operand_store_model import (
-    IDENTIFICATION, LANES, REG_DESCRIPTOR, REG_ERROR, REG_IDENTIFICATION, REG_SPLIT,
-    Control, Descriptor, Memory, Pipeline, Request, physical_address, run_phase, storage_location,
+    COUNTER_MAX, EVENT_LAG, IDENTIFICATION, LANES, REG_ACCEPTED, REG_DESCRIPTOR, REG_ERROR, REG_IDENTIFICATION,
+    REG_SPLIT, REG_STALLED, Control, Descriptor, Memory, Pipeline, Request, RequestCounters, physical_address,
+    run_phase, storage_location,
 )
 
 
@@ -138,6 +139,63 @@ class Semantics(unittest.TestCase):
         _, responses = run_phase(pipeline, [read])
         self.assertEqual(responses[0].data, [7, 7, 7, 0, 7, 7, 7, 7] + [0] * 8)
         self.assertEqual(pipeline.control.error, (0, 0))
+
+
+
+class Counters(unittest.TestCase):
+    def test_identification_and_map(self):
+        control = Control()
+        self.assertEqual(IDENTIFICATION & 0xFF, 0x02)
+        for address in (REG_ACCEPTED, REG_STALLED):
+            self.assertEqual(control.read(address), 0)
+            control.write(address, 0xFFFF_FFF0)
+            self.assertEqual(control.read(address), 0xFFFF_FFF0)
+        for address in (0x05, 0x7F):
+            control.write(address, 0xFFFF_FFFF)
+            self.assertEqual(control.read(address), 0)
+        control.reset()
+        self.assertEqual(control.read(REG_ACCEPTED), 0)
+        self.assertEqual(control.read(REG_STALLED), 0)
+
+    def test_lag_and_saturation(self):
+        counters = RequestCounters()
+        counters.load(REG_ACCEPTED, COUNTER_MAX - 1)
+        for _ in range(EVENT_LAG):
+            counters.edge(True, False)
+        self.assertEqual(counters.read(REG_ACCEPTED), COUNTER_MAX - 1)
+        counters.edge(False, True)
+        self.assertEqual(counters.read(REG_ACCEPTED), COUNTER_MAX)
+        for _ in range(EVENT_LAG + 1):
+            counters.edge(False, False)
+        self.assertEqual(counters.read(REG_ACCEPTED), COUNTER_MAX)
+        self.assertEqual(counters.read(REG_STALLED), 1)
+
+    def test_event_at_the_load_edge_counts_after_it(self):
+        for value, after in ((5, 6), (COUNTER_MAX, COUNTER_MAX)):
+            counters = RequestCounters()
+            counters.edge(True, True)
+            counters.edge(False, False)
+            counters.edge(False, False)
+            counters.edge(False, False, loads={REG_ACCEPTED: value, REG_STALLED: 0})
+            self.assertEqual(counters.read(REG_ACCEPTED), after)
+            self.assertEqual(counters.read(REG_STALLED), 1)
+
+    def test_event_before_the_load_edge_is_overwritten(self):
+        counters = RequestCounters()
+        counters.edge(True, False)
+        for _ in range(EVENT_LAG):
+            counters.edge(False, False)
+        counters.edge(False, False, loads={REG_ACCEPTED: 9})
+        self.assertEqual(counters.read(REG_ACCEPTED), 9)
+
+    def test_stalls_of_conflicts(self):
+        pipeline = flat_pipeline(1)
+        requests = [request(conflict(3, 4)) for _ in range(8)]
+        timings, _ = run_phase(pipeline, requests)
+        presented = timings[-1].accept + 1
+        self.assertEqual(pipeline.control.read(REG_ACCEPTED), 8)
+        self.assertEqual(pipeline.control.read(REG_STALLED), presented - 8)
+        self.assertGreater(pipeline.control.read(REG_STALLED), 0)
 
 
 if __name__ == "__main__":

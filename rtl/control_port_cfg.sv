@@ -10,7 +10,7 @@ module control_port_cfg
   input  logic                       cfg_req,
   input  logic                       cfg_write,
   input  logic [CFG_ADDR_BITS-1:0]   cfg_addr,
-  input  logic [DESCRIPTOR_BITS-1:0] cfg_wdata,
+  input  logic [CFG_DATA_BITS-1:0]   cfg_wdata,
   output logic                       cfg_ack,
   output logic [CFG_DATA_BITS-1:0]   cfg_rdata,
 
@@ -18,7 +18,7 @@ module control_port_cfg
   output logic                       xreq,
   output logic [CFG_ADDR_BITS-1:0]   field_address,
   output logic                       field_write,
-  output logic [DESCRIPTOR_BITS-1:0] field_wdata,
+  output logic [CFG_DATA_BITS-1:0]   field_wdata,
   input  logic                       xack,
   input  logic [CFG_DATA_BITS-1:0]   read_data
 );
@@ -92,14 +92,16 @@ module control_port_cfg
   end
 
   // access fields, held without reset so a cfg reset never changes what the core reads
+  // The upper data bits come last, so that the fields of release 1.0 keep their places in the register.
   gated_register #(
-    .WIDTH (CFG_ADDR_BITS + 1 + DESCRIPTOR_BITS)
+    .WIDTH (CFG_ADDR_BITS + 1 + CFG_DATA_BITS)
   ) u_field (
     .clk      (cfg_clk),
     .enable   (start),
     .scan_en  (scan_en),
-    .data_in  ({cfg_addr, cfg_write, cfg_wdata}),
-    .data_out ({field_address, field_write, field_wdata})
+    .data_in  ({cfg_wdata[CFG_DATA_BITS-1:DESCRIPTOR_BITS], cfg_addr, cfg_write, cfg_wdata[DESCRIPTOR_BITS-1:0]}),
+    .data_out ({field_wdata[CFG_DATA_BITS-1:DESCRIPTOR_BITS], field_address, field_write,
+                field_wdata[DESCRIPTOR_BITS-1:0]})
   );
 
   // read data

@@ -10,7 +10,7 @@ module control_port_core
   input  logic                       xreq,
   input  logic [CFG_ADDR_BITS-1:0]   field_address,
   input  logic                       field_write,
-  input  logic [DESCRIPTOR_BITS-1:0] field_wdata,
+  input  logic [CFG_DATA_BITS-1:0]   field_wdata,
   output logic                       xack,
   output logic [CFG_DATA_BITS-1:0]   read_data,
 
@@ -23,12 +23,18 @@ module control_port_core
   // error status
   input  logic                       error_found,
   input  logic [WARP_BITS-1:0]       error_warp,
-  input  logic [TAG_BITS-1:0]        error_tag
+  input  logic [TAG_BITS-1:0]        error_tag,
+
+  // request events
+  input  logic                       accepted,
+  input  logic                       stalled
 );
 
   localparam logic [CFG_ADDR_BITS-1:0] IDENTIFICATION_ADDRESS = 8'h00;
   localparam logic [CFG_ADDR_BITS-1:0] SPLIT_ADDRESS = 8'h01;
   localparam logic [CFG_ADDR_BITS-1:0] ERROR_ADDRESS = 8'h02;
+  localparam logic [CFG_ADDR_BITS-1:0] ACCEPTED_ADDRESS = 8'h03;
+  localparam logic [CFG_ADDR_BITS-1:0] STALLED_ADDRESS = 8'h04;
 
   logic                     xreq_seen;
   logic                     perform;
@@ -36,6 +42,10 @@ module control_port_core
   logic                     split_write;
   logic                     error_clear;
   logic                     error_record;
+  logic                     accepted_load;
+  logic                     stalled_load;
+  logic [CFG_DATA_BITS-1:0] accepted_count;
+  logic [CFG_DATA_BITS-1:0] stalled_count;
   logic [4:0]               split_value;
   logic                     error_valid;
   logic [WARP_BITS-1:0]     error_status_warp;
@@ -68,7 +78,7 @@ module control_port_core
 
   assign descriptor_write = register_write & field_address[CFG_ADDR_BITS-1];
   assign descriptor_warp = field_address[WARP_BITS-1:0];
-  assign descriptor_data = field_wdata;
+  assign descriptor_data = field_wdata[DESCRIPTOR_BITS-1:0];
 
   // register/shared split, saturating
   assign split_value = (field_wdata[4:0] > SPLIT_MAX) ? SPLIT_MAX : field_wdata[4:0];
@@ -107,6 +117,28 @@ module control_port_core
     end
   end
 
+  // request counters
+  assign accepted_load = register_write & (field_address == ACCEPTED_ADDRESS);
+  assign stalled_load = register_write & (field_address == STALLED_ADDRESS);
+
+  request_counter u_accepted_counter (
+    .core_clk     (core_clk),
+    .core_reset_n (core_reset_n),
+    .count_event  (accepted),
+    .load         (accepted_load),
+    .load_value   (field_wdata),
+    .count        (accepted_count)
+  );
+
+  request_counter u_stalled_counter (
+    .core_clk     (core_clk),
+    .core_reset_n (core_reset_n),
+    .count_event  (stalled),
+    .load         (stalled_load),
+    .load_value   (field_wdata),
+    .count        (stalled_count)
+  );
+
   // read data
   always_comb begin
     read_value = '0;
@@ -120,6 +152,12 @@ module control_port_core
       read_value[31] = error_valid;
       read_value[8 +: WARP_BITS] = error_status_warp;
       read_value[TAG_BITS-1:0] = error_status_tag;
+    end
+    if (field_address == ACCEPTED_ADDRESS) begin
+      read_value = accepted_count;
+    end
+    if (field_address == STALLED_ADDRESS) begin
+      read_value = stalled_count;
     end
   end
 

@@ -93,8 +93,11 @@ module operand_store
   logic                                       xack;
   logic [CFG_ADDR_BITS-1:0]                   field_address;
   logic                                       field_write;
-  logic [DESCRIPTOR_BITS-1:0]                 field_wdata;
+  logic [CFG_DATA_BITS-1:0]                   field_wdata;
   logic [CFG_DATA_BITS-1:0]                   read_data;
+
+  logic                                       accepted;
+  logic                                       stalled;
 
   // resets
   reset_synchronizer u_reset (
@@ -293,7 +296,7 @@ module operand_store
     .cfg_req             (cfg_req),
     .cfg_write           (cfg_write),
     .cfg_addr            (cfg_addr),
-    .cfg_wdata           (cfg_wdata[DESCRIPTOR_BITS-1:0]),
+    .cfg_wdata           (cfg_wdata),
     .cfg_ack             (cfg_ack),
     .cfg_rdata           (cfg_rdata),
     .xreq                (xreq),
@@ -321,7 +324,19 @@ module operand_store
     .descriptor_data     (descriptor_data),
     .error_found         (error_found),
     .error_warp          (error_warp),
-    .error_tag           (error_tag)
+    .error_tag           (error_tag),
+    .accepted            (accepted),
+    .stalled             (stalled)
+  );
+
+  // request events, from the request port to the counters
+  request_events u_events (
+    .core_clk     (core_clk),
+    .core_reset_n (core_reset_n),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .accepted     (accepted),
+    .stalled      (stalled)
   );
 
   // pass-through

@@ -23,9 +23,12 @@ package operand_store_pkg;
   // control port
   localparam int CFG_ADDR_BITS = 8;
   localparam int CFG_DATA_BITS = 32;
-  localparam logic [31:0] IDENTIFICATION = 32'h5452_4601;
+  localparam logic [31:0] IDENTIFICATION = 32'h5452_4602;
   localparam logic [4:0] SPLIT_RESET = 5'd8;
   localparam logic [4:0] SPLIT_MAX = 5'd16;
+
+  // request counters: registered stages from the request port to the counters
+  localparam int EVENT_STAGES = 3;
 
   // pass-through bus
   localparam int PT_DATA_BITS = 256;

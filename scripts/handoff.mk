@@ -7,14 +7,10 @@ HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
-# layout variant of the top
-# The top is handed off from the layout of revision 1.1, which the request-counter ECO writes beside the release
-# build. HANDOFF_TOP=base hands off release 1.0 again. The partition is the same in both.
-HANDOFF_TOP ?= counters
+# layout variant of both levels and the revision that it builds
 handoff_variant_bank_partition = base
-handoff_variant_operand_store = $(HANDOFF_TOP)
-handoff_revision_base = release 1.0
-handoff_revision_counters = revision 1.1
+handoff_variant_operand_store = base
+handoff_revision_base = revision 1.2
 handoff_results = $(dir $(call flow_results,$(1)))$(handoff_variant_$(1))
 handoff_revision = $(handoff_revision_$(handoff_variant_$(1)))
 
@@ -48,8 +44,6 @@ handoff_extraction_check = test "$$(basename "$(1)" .rules)" = $(HANDOFF_EXTRACT
   || { echo "$(1): not the one extraction corner of $(HANDOFF_EXTRACTION).rules"; exit 1; }
 
 handoff-copy:
-	@test -n "$(call handoff_revision,operand_store)" \
-	  || { echo "HANDOFF_TOP=$(HANDOFF_TOP) is no layout of the top: base (release 1.0) or counters (revision 1.1)"; exit 1; }
 	for input in $(HANDOFF_INPUTS); do test -s $$input || { echo "missing $$input: make signoff builds it"; exit 1; }; done
 	for level in $(HANDOFF_LEVELS); do \
 	  rules=$$($(call handoff_flow_value,$$level,RCX_RULES)); \

@@ -31,20 +31,4 @@ picture-gds-faults:
 	@$(call picture_fault,$(PICTURE_FAULT)/outline.gds,$(PICTURE_GDS_LEFS),outline,empty picture)
 	@echo "every bad input stopped the picture, as it must"
 
-# the arm of the revision 1.1 layout, with the cells that its ECO added in colour, after make signoff
-COUNTERS_PICTURE_PNG ?= build/pictures/operand_store_counters.png
-COUNTERS_PICTURE_CELLS = build/pictures/counters_cells.txt
-COUNTERS_PICTURE_AREA ?= 0 125 390.852 180
-COUNTERS_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef) \
-  $(call flow_results,bank_partition)/bank_partition.lef
-
-picture-counters:
-	mkdir -p $(dir $(COUNTERS_PICTURE_PNG))
-	python3 scripts/eco_cells.py $(call flow_results,operand_store)/6_final.def $(COUNTERS_RESULTS)/6_final.def \
-	  --out $(COUNTERS_PICTURE_CELLS)
-	python3 scripts/eco_picture.py $(COUNTERS_RESULTS)/6_final.def --added $(COUNTERS_PICTURE_CELLS) \
-	  $(addprefix --lef ,$(COUNTERS_PICTURE_LEFS)) --area "$(COUNTERS_PICTURE_AREA)" --width 1200 \
-	  --out $(COUNTERS_PICTURE_PNG)
-
-.PHONY: picture-gds picture-gds-faults picture-counters
+.PHONY: picture-gds picture-gds-faults

@@ -35,11 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts; the RTL ties the top's own scan outputs low"
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the widest control register, a descriptor, takes cfg_wdata[27:0]; bits 31:28 are ignored (Operand store interface, Control registers)"
-
 # clock-domain crossings of the control port and the resets (Operand store interface, Control port and Resets)
 [[crossing]]
 scheme = "synchroniser"

@@ -33,6 +33,7 @@ with the partition's routed views (``PARTITION_VIEWS``).
      - the same with ``PICTURE_AREA="16 136 50 166"``: the two descriptor SRAMs (black: their halos) with their own
        M5, M6, M7 and M8 straps and the M9 pair that crosses them
    * - ``operand_store_counters.png``
-     - ``make picture-counters`` after ``make signoff``, from the revision 1.1 layout of run R24: the arm (y 125 to
-       180 um) with the start's cells grey and macros blue, and the cells that the ECO added drawn three pixels wide
-       by kind: flops red, gates orange, buffers and inverters yellow, leaf buffer copies cyan
+     - ``make picture-counters`` of commit 0b298d2 (its generator left main with the ECO), from the revision 1.1
+       layout of run R24: the arm (y 125 to 180 um) with the start's cells grey and macros blue, and the cells that
+       the ECO added drawn three pixels wide by kind: flops red, gates orange, buffers and inverters yellow, leaf
+       buffer copies cyan

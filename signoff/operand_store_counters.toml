@@ -1,99 +1,0 @@
-include = "signoff/operand_store.limits.toml"
-name = "operand_store_counters"
-design = "designs/operand_store_counters.json"
-patience = 3
-
-[files]
-synth = "build/synth/operand_store_counters/synth.v"
-def = "build/flow/results/asap7/operand_store/counters/6_final.def"
-gds = "build/flow/results/asap7/operand_store/counters/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["build/eco/request_counters/constraints/operand_store.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco/request_counters/constraints/operand_store.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["rtl/models/fakeram7_64x28.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "bank_partition"
-lef = "build/flow/results/asap7/bank_partition/base/bank_partition.lef"
-gds = "build/flow/results/asap7/bank_partition/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/bank_partition/base/bank_partition_SS.lib", typical = "build/flow/results/asap7/bank_partition/base/bank_partition_TT.lib", fast = "build/flow/results/asap7/bank_partition/base/bank_partition_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout scripts; the RTL ties the top's own scan outputs low"
-
-# clock-domain crossings of the control port and the resets (Operand store interface, Control port and Resets)
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control_cfg.xreq", "u_control_core.xack"]
-reason = "request and acknowledge levels of the control handshake, each through two sync_cell stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_reset.u_core_sync.stage1"]
-reason = "the core reset port enters the core domain only through its own two-stage sync_cell, so reset is asserted and released at a core_clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_reset.u_cfg_sync.stage1"]
-reason = "the cfg reset port enters the cfg domain only through its own two-stage sync_cell, so reset is asserted and released at a cfg_clk edge"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset.u_cfg_sync.stage2", "u_reset.u_core_sync.stage2"]
-reason = "each domain's synchronized reset reaches the other domain only through a synchronizer of its own"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_core.u_read_data.data_out"]
-to = ["u_control_cfg.cfg_rdata"]
-reason = "read data is held in the core domain from the access until the next request; the cfg side loads it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_cfg.u_field.data_out"]
-reason = "address, write flag and write data are held from before the request level rises until it is acknowledged; the core side uses them only on the access that the synchronized request starts"
-
-# the ECO starts from the release's routed top
-# The clock tree keeps its cells and places. It gains five leaf buffers, each a copy of the tree's leaf buffer for up
-# to 16 of the counter and last event stage flops, hung on the tree net whose arrival matches their neighbours'
-# leaf, and 74 new flops as sinks: the counters, the event stages and the control field register's upper data bits.
-[frozen]
-start = "build/flow/results/asap7/operand_store/base/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["counters_clock_buffer_*", "u_control_core.u_accepted_counter.count*", "u_control_core.u_stalled_counter.count*",
-  "u_events.accepted_stage*", "u_events.stalled_stage*", "u_control_cfg.u_field.data_out[37]*",
-  "u_control_cfg.u_field.data_out[38]*", "u_control_cfg.u_field.data_out[39]*", "u_control_cfg.u_field.data_out[40]*"]
-reason = "revision 1.1 adds 74 flops as clock sinks (two 32-bit counters, six event stage flops and four control field bits) and five leaf buffers that clock 66 of them; no start cell of the clock tree is removed, resized or moved"
-
-# size of the change, from the estimate of the plan's section Revision 1.1
-# The counters add 74 flops and 300 to 400 gates, at most 474 cells, and about 600 nets are routed again: one for
-# each new cell, about 80 start nets that the new logic reads or drives, and some 30 clock leaves, scan enables
-# and chain links. Each bound is twice the estimate.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 948
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1200
