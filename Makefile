@@ -38,7 +38,7 @@ help:
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make layout-checks   the project's own checks on both final layouts"
-	@echo "make cell-classes    placed cells of both levels by class"
+	@echo "make cell-classes    placed cells of both levels by class, and the flat count against its bound"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
@@ -131,7 +131,7 @@ signoff:
 layout-checks:
 	scripts/run_checks.sh scan-shift-bank_partition scan-shift-operand_store scan-shift-fault flat-timing \
 	  clock-report cell-shares-operand_store utilization-bank_partition cell-classes-bank_partition \
-	  cell-classes-operand_store
+	  cell-classes-operand_store cell-bound
 
 # what CI runs on every landing
 CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \

@@ -49,12 +49,21 @@ $(addprefix cell-classes-,$(SHARES_LEVELS)): cell-classes-%:
 	python3 scripts/cell_classes.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) $(CLASSES_OPTIONS_$*) \
 	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --out $(SHARES_DIR)/cell_classes_$*.txt
 
-cell-classes: $(addprefix cell-classes-,$(SHARES_LEVELS))
+# The bound is on every placed cell of the flat block, the four partitions and the top, so that no buffer escapes it
+# by its class. A miss is open only while signoff/pending holds a row with the key placed_cells_flat.
+PLACED_CELLS_FLAT_MAX ?= 152000
+
+cell-bound: $(addprefix cell-classes-,$(SHARES_LEVELS))
+	python3 scripts/cell_bound.py --partition $(SHARES_DIR)/cell_classes_bank_partition.txt \
+	  --top $(SHARES_DIR)/cell_classes_operand_store.txt --top-def $(SHARES_DEF_operand_store) \
+	  --max $(PLACED_CELLS_FLAT_MAX) --pending signoff/pending --out $(SHARES_DIR)/placed_cells_flat.txt
+
+cell-classes: cell-bound
 
 shares-check: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition
 
 .PHONY: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition shares-check \
-  $(addprefix cell-classes-,$(SHARES_LEVELS)) cell-classes
+  $(addprefix cell-classes-,$(SHARES_LEVELS)) cell-classes cell-bound
 
 # static drop of the top with each partition's current where its own analysis draws it
 # The sign-off command loads a macro at the mean place of its pin shapes, which sets a partition's whole current on

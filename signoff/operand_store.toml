@@ -29,6 +29,12 @@ lef = "build/flow/results/asap7/bank_partition/base/bank_partition.lef"
 gds = "build/flow/results/asap7/bank_partition/base/6_final.gds"
 lib = { slow = "build/flow/results/asap7/bank_partition/base/bank_partition_SS.lib", typical = "build/flow/results/asap7/bank_partition/base/bank_partition_TT.lib", fast = "build/flow/results/asap7/bank_partition/base/bank_partition_FF.lib" }
 
+# revision 1.2: workload power of the top with its partitions, a tenth of the standard cells' 76 mW below the 265.1 mW
+# of revision 1.1 (Tapaculo-RF design plan, Revision 1.2)
+[[goal]]
+figure = "power_mw"
+max = 257.5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
