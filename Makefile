@@ -11,6 +11,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/scan_shift.mk
 include tools/flat_timing.mk
+include scripts/causes.mk
+include tools/causes.mk
 include tools/handoff.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
@@ -39,6 +41,7 @@ help:
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make layout-checks   the project's own checks on both final layouts"
 	@echo "make cell-classes    placed cells of both levels by class, and the flat count against its bound"
+	@echo "make layout-causes   hold and setup repair buffers by cause, and workload power by group, after make signoff"
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
