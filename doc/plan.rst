@@ -990,8 +990,9 @@ cells moved at 0.
 ECO flow
 --------
 
-``make final-operand_store_counters`` runs these steps on a copy of the release's ``6_final.odb``, as the layout
-variant ``counters`` of the top.
+``make final-operand_store_counters`` of commit 0b298d2 runs these steps on a copy of the release's
+``6_final.odb``, as the layout variant ``counters`` of the top. Revision 1.2 has folded the patches into the sources
+and builds the counters with the rest of the top, so the ECO flow is no longer part of the build.
 
 #. The patched RTL is synthesized whole, as for release 1.0. This netlist is the reference of the equivalence
    checks.
@@ -1015,3 +1016,98 @@ variant ``counters`` of the top.
    wires, and global and detailed routing route them again.
 #. Fill and supplies are placed again, and the flow's final report and GDS merge write the database, DEF, GDS,
    netlist, SPEF and reports of revision 1.1.
+
+Revision 1.2: area and power recovery
+=====================================
+
+Revision 1.2 has the function of revision 1.1 and a new implementation of both levels. The patches of revision 1.1
+are folded into the RTL, the reference model and the testbench, so the counters are synthesized, placed and
+clocked with the rest of the top. The identification register keeps 0x5452_4602, because the register map does not
+change. The testbench and its cases are those of revision 1.1, so the workload that gives the power is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - bound
+     - revision 1.1 (run R24)
+   * - placed cells, flat: four partitions and the top, tap and row-end cells left out
+     - at most 152,000
+     - 163,945 (4 x 33,298 + 30,753)
+   * - workload power at TT, top with its partitions (``power_mw``)
+     - at most 257.5 mW
+     - 265.1 mW
+   * - every target of the specification and every sign-off check, both levels
+     - met
+     - met
+
+The bound on cells is 30% of the 39,651 hold, setup repair and slew repair buffers of release 1.0 (run R21) below
+revision 1.1's count, and the bound on power is a tenth of the standard cells' 76 mW below revision 1.1's power.
+``make cell-classes`` holds the flat count to its bound and the top's sign-off configuration holds ``power_mw`` as a
+goal. Both bounds are on the whole, so a buffer that moves to another class still counts. No uncertainty, derate,
+limit, outline, top port budget or clock target changes, and the partition keeps the hold margin that flat timing
+needs inside it.
+
+Causes
+------
+
+Run R26 sorts the buffers of revision 1.1 by cause and its power by group. In a partition, every hold cell on a scan
+path sits on a link between flops of different clock leaves (2,043 of 6,706 such links, and none of the 1,470 links
+inside a leaf), and most are there for the 6 ps margin of the routed repair rather than for a negative slack. The
+other large class of partition hold cells sits behind the input ports (1,773 cells), whose minimum input delay is 0
+at the mean clock arrival of the partition's registers, although the request reaches the pins from the dispatch
+register across the arm. At the top, setup repair is mostly on the request fan-out (4,640 cells) and the read data
+return (2,036). The scan enable trees hold 2,581 repair cells flat.
+
+Power is dominated by the SRAMs. The 256x64 macro's Liberty view gives its clock pin 1.345 pJ at each edge, rising
+and falling, whether or not the macro is enabled, which is 2.69 mW for each SRAM at 1 GHz and 21.5 mW of each
+partition's 22.7 mW of SRAM power in its Liberty view, 86 mW flat. In the partition's workload each SRAM is enabled
+on 26% to 33% of the cycles. The standard cells take 12.3 mW in each partition and 21.4 mW at the top, most of it in
+registers (26 mW flat), clock buffers (12.8 mW) and setup repair buffers (12.0 mW). The limits add a fixed 3 mW for
+each 256x64 SRAM and 1 mW for each 64x28 SRAM, which no implementation changes.
+
+Fixes
+-----
+
+Each fix is judged at the clock tree or at global route against the class that it aims at, before a layout is
+routed. The expected savings are flat, with each partition counted four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 24 18
+
+   * - fix
+     - class that it removes
+     - expected saving
+     - judged at
+   * - clock gate on each SRAM, enabled by its chip enable (RTL, ``bank_sram``); the tree builder balances the SRAM
+       behind its gate
+     - SRAM clock energy on the cycles without an access
+     - about 60 mW (70% of 86 mW); cells unchanged (a gate for each leaf buffer copy that clocked an SRAM)
+     - partition clock tree, then the partition's sign-off power
+   * - minimum input budgets of the partition's request pins from flat arrivals (section Partition port budgets)
+     - hold cells behind the input ports
+     - about 6,000 cells (1,500 a partition)
+     - partition clock tree, then flat timing at SS and FF in both modes
+   * - scan chains stitched again after the tree, by clock leaf and place, with each link from a later clock to an
+       earlier or equal one
+     - hold cells on cross-leaf scan links
+     - about 7,000 cells in the partitions and 300 at the top
+     - clock tree and global route of both levels
+   * - request tree on the arm with fewer, evenly spaced stages and one branch point, on the floorplan's M4 and M6
+       (design review P3)
+     - setup repair cells on the request fan-out
+     - up to 2,000 cells and 2 mW, if proven at global route
+     - global route of the top
+   * - the counters' flops on the flow's own tree
+     - the skew that the ECO's leaf buffer copies added (67.8 ps flat at SS against 51.8)
+     - skew, no cells
+     - flat clock report
+
+The first build of the folded sources also showed two faults of the top's tree, fixed in the same revision. Allowed
+every buffer, the tree builder put seven HB1xp67 delay cells on branches, one of them ahead of a descriptor SRAM
+with 110 ps of delay, and the descriptor SRAMs' leaf buffer copies took the BUFx4f of their nearest leaf, which drove
+the SRAM clock pin 74 ps late at SS. The top's tree now takes buffers from BUFx4f to BUFx24 only, and each
+descriptor SRAM gets a BUFx12f. Without them the folded top missed setup by 111 ps and then by 9.4 ps at SS, on the
+descriptor SRAMs' read paths into the control port's error status.
