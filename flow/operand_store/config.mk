@@ -55,7 +55,11 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/scan_enable_free.tcl
 # clock reports add to the arrival at its clock pin.
 # The tree builder spends skew on the slack of the request paths unless a limit bounds it. Unbounded, it clocked
 # the south-east partition 90 ps before the west ones, and the sinks spread over 136 ps at global route.
-export CTS_ARGS = -max_skew 40
+# The delay cells that hold repair may take are kept out of the tree: given the choice, the builder put seven
+# HB1xp67 on branches, one of them ahead of a descriptor SRAM's clock with 110 ps of delay and 188 ps of slew.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+  BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" -max_skew 40
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
