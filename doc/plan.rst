@@ -278,8 +278,8 @@ The design has full scan in 40 chains with no chain mixing clocks. Top chains ar
 the ``cfg_clk`` flops (under 100) and is exempt from balance. Partition p has chains 8 + 8p to 15 + 8p. The other
 seven top chains, and the eight of each partition, lie within 10% of their own mean length. The RTL ties
 ``scan_out`` low and the chains are stitched in the layout. Pipeline registers, queue entries and FIFO entries are
-clock-gated by their load enables through ``clock_gate``, whose test enable is ``scan_en``. The pass-through valid
-flops are not gated.
+clock-gated by their load enables through ``clock_gate``, whose test enable is ``scan_en``, and so is each bank
+SRAM by its chip enable. The pass-through valid flops are not gated.
 
 Sizes and margins
 =================
@@ -600,7 +600,9 @@ Clocks
 
 ``core_clk`` enters at the east edge. A buffered trunk on M6 and M7 runs along the arm to the partitions' clock
 pins (middle of each pin edge), the west-end register groups, the descriptor SRAMs and the pass-through stations.
-SRAM clock pins hang on the register tree, not on a separate macro tree. Each partition builds its own tree and
+SRAM clock pins hang on the register tree, not on a separate macro tree. In a partition each SRAM is clocked through
+a clock gate of its own, enabled by its chip enable (revision 1.2), behind which the tree builder balances it with
+the flops. Each partition builds its own tree and
 publishes its insertion delay, planned at 250 ps, and the top drives each partition's clock pin early by that
 amount.
 

@@ -267,6 +267,7 @@ module bank_partition
     for (genvar half = 0; half < 2; half++) begin : g_half
       bank_sram u_sram (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .chip_enable  (issue & active[bank] & (leader_row[bank][ROW_BITS-1] == 1'(half))),
         .write_enable (service_write),
         .address      (leader_row[bank][SRAM_ADDR_BITS-1:0]),

@@ -48,9 +48,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PARTITION_FLOW)/scan_enable_free.tcl
 
 # clock tree
-# The partition builds its own tree of BUFx12f (LVT). Repair waits for POST_CTS_TCL, which reads the SDC again
-# against the built tree, because the port budgets follow it.
-export PRE_CTS_TCL = $(PARTITION_FLOW)/cts_pre.tcl
+# The partition builds its own tree of BUFx12f (LVT). Each SRAM is clocked through its own clock gate, behind which
+# the tree builder balances it with the flops. Repair waits for POST_CTS_TCL, which reads the SDC again against the
+# built tree, because the port budgets follow it.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # The tree builder spends skew on the slack of the paths that it times unless a limit bounds it. Without one the
 # flops' clock arrivals spread over 38 ps at the slow corner after routing, against 25 ps with this limit.
