@@ -24,6 +24,7 @@ CLASSES = [
     ("clock_tree", "clock tree buffers and inverters"),
     ("repair_design", "repair_design buffers"),
     ("repair_timing", "setup repair buffers"),
+    ("planned", "planned arm repeaters"),
     ("hold", "hold buffers"),
     ("port", "port buffers"),
     ("tie", "tie cells"),
@@ -38,6 +39,7 @@ HOLD = re.compile(r"hold\d+")
 PORT_BUFFER = re.compile(r"(input|output)\d+|scan_(input|output)_buffer_\d+|(counters_)?port_buffer(\d*|_\d+)")
 CLOCK_TREE = re.compile(r"clkbuf_.+|clkinv_.+|sram_clock_buffer_\d+|counters_clock_buffer_\d+")
 REMAP = re.compile(r"remap\d+")
+ARM_REPEATER = re.compile(r"arm_repeater_\d+")
 SPLIT_MERGE = re.compile(r"(.+)_east")
 
 REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
@@ -282,6 +284,8 @@ def classify(components, nets, macros, synthesized):
             label = "repair_design" if repeater else None
         elif REPAIR_TIMING.fullmatch(name):
             label = "repair_timing" if repeater else None
+        elif ARM_REPEATER.fullmatch(name):
+            label = "planned" if repeater else None
         elif name in synthesized:
             label = "logic"
             source = family(synthesized[name])
@@ -291,7 +295,8 @@ def classify(components, nets, macros, synthesized):
                                 if (name, "C") in nets[net]["pins"]), None)
             made_by_flow = east_driver is not None and (
                 east_driver == f"{name}_east"
-                or any(rule.fullmatch(east_driver) for rule in (REPAIR_TIMING, REPAIR_DESIGN, REMAP, HOLD)))
+                or any(rule.fullmatch(east_driver)
+                       for rule in (REPAIR_TIMING, REPAIR_DESIGN, REMAP, HOLD, ARM_REPEATER)))
             split = source == "OR4" and function == "OR3" and (f"{name}_east" in components or made_by_flow)
             if FLOP.match(synthesized[name]) or synthesized[name].startswith(("ICG", "TIE")):
                 problems.append(f"{name} ({master}) was a {synthesized[name]} in synthesis")

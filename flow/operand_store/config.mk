@@ -47,7 +47,17 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW)/scan_enable_free.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+
+# arm repeaters
+# Timing-driven placement buffers the request and read-data bits while its cells are still heaped, and the repairs
+# after it add inverter pairs of their own, so a request tree carried about five cells. Before slew and load repair
+# each such bit gets a planned chain instead. Segments of 150 um keep the slew on the placement estimate mostly
+# under 200 ps with BUFx6f, and a segment above that stays open to the repairs. The others are kept through the
+# repair after the tree and opened for the repairs on global routes, where one of them read 324 ps against the
+# 320 ps limit.
+export ARM_SEGMENT_UM = 150
+export ARM_SLEW_PS = 200
 
 # clock tree
 # Repair after the tree waits for POST_CTS_TCL, which reads the SDC again against the built tree, since the port

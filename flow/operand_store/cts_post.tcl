@@ -132,3 +132,26 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 write_clock_report 4_cts
+
+# planned arm nets open to the repairs on global routes
+set released 0
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set planned [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]}]
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {([[$inst getMaster] isBlock] && [string match req_* $pin])
+        || ($pin eq "C" && [$block findInst "[$inst getName]_east"] ne "NULL")} {
+      set planned 1
+    }
+  }
+  if {$planned} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "arm repeaters: $released planned nets open to repair"
