@@ -1,6 +1,6 @@
 # descriptor SRAM clocks on the register tree
-# Each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of the ungated tree, so
-# that it is clocked with the flops around it and never behind a clock gate.
+# Each SRAM gets a leaf buffer of its own, fed from the net that feeds the nearest leaf buffer of the ungated tree,
+# so that it is clocked with the flops around it and never behind a clock gate.
 # The leaves are found from the registers, not from the tree's cell names or shape: a leaf is the cell that drives
 # an edge-triggered register's clock pin, and it is ungated when every cell between it and the core_clk port has a
 # single signal input (a buffer or an inverter pair), so that no clock gate stands on the way.
@@ -90,14 +90,21 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # The copy is a BUFx12f whatever the leaf's size: a leaf's BUFx4f drove the SRAM's pin 74 ps late at SS.
+  # The buffer is a BUFx12f whatever the leaf's size: a leaf's BUFx4f drove the SRAM's pin 74 ps late at SS.
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$count"]
   set halo [ord::microns_to_dbu 2.2]
   $buffer setLocation [expr {[[$inst getBBox] xMax] + $halo}] [expr {$pin_y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set leaf_input [lindex [signal_inputs $nearest] 0]
-  [$buffer findITerm [[$leaf_input getMTerm] getName]] connect [$leaf_input getNet]
+  # The buffer is fed one level above the leaf: the SRAM's clock pin loads its buffer more than a leaf's flops do,
+  # and fed beside the leaf the SRAM was clocked 31 ps after the flops at SS, on read paths that end at the far
+  # control port.
+  set feed [[lindex [signal_inputs $nearest] 0] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [llength [signal_inputs [$parent getInst]]] == 1} {
+    set feed [[lindex [signal_inputs [$parent getInst]] 0] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   set leaf_output ""
   foreach iterm [$nearest getITerms] {
     if {[$iterm isOutputSignal]} {
