@@ -82,7 +82,8 @@ handoff-sdc-run-%:
 	$(call handoff_sdc_check,$(handoff_level),$(handoff_mode),$(handoff_corner),$(handoff_sdc),$(handoff_name))
 
 # bad inputs of the check, each of which must fail it: the partition's SDC as the timer wrote it, with its
-# reference pins, and the resolved one without its input delays
+# reference pins, the resolved one without its input delays, and the resolved one with every output's
+# reconvergence credit taken off again
 handoff-sdc-fault-reference:
 	$(call handoff_sdc_check,bank_partition,func,SS,$(HANDOFF_WORK)/bank_partition_func_SS.written.sdc,fault_reference)
 
@@ -90,4 +91,13 @@ handoff-sdc-fault-inputs:
 	grep -v '^set_input_delay' $(HANDOFF_DIR)/bank_partition/bank_partition_func_SS.sdc > $(HANDOFF_WORK)/fault_inputs.sdc
 	$(call handoff_sdc_check,bank_partition,func,SS,$(HANDOFF_WORK)/fault_inputs.sdc,fault_inputs)
 
-.PHONY: handoff-sdc-fault-reference handoff-sdc-fault-inputs
+handoff-sdc-fault-credit:
+	awk 'FNR == NR { if ($$1 == "credit") credit[$$2 " " $$3] = $$4; next } \
+	  /^set_output_delay/ && match($$0, /get_ports \{[^}]*\}/) { \
+	    side = / -max / ? "max" : "min"; port = substr($$0, RSTART + 11, RLENGTH - 12); \
+	    $$2 = sprintf("%.4f", $$2 + credit[port " " side]) } 1' \
+	  $(HANDOFF_WORK)/bank_partition_func_SS.source.txt $(HANDOFF_DIR)/bank_partition/bank_partition_func_SS.sdc \
+	  > $(HANDOFF_WORK)/fault_credit.sdc
+	$(call handoff_sdc_check,bank_partition,func,SS,$(HANDOFF_WORK)/fault_credit.sdc,fault_credit)
+
+.PHONY: handoff-sdc-fault-reference handoff-sdc-fault-inputs handoff-sdc-fault-credit
