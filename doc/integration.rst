@@ -114,21 +114,96 @@ clock arrival at that corner added. A late input and an early output take the re
 others its early arrival, as the timer does, so the numbers differ from one corner to the next and each corner has
 its own file. The files need no script or procedure of this project.
 
-A number can't carry the credit for the clock path that the reference register shares with a port's own register,
-which the timer gives the reference pin form. A port's slack with the hand-off SDC is therefore the same as with
-the project's constraints, or lower by at most the reference register's spread of early and late arrival, and
-never higher. Inputs come out the same, outputs lower.
+The reference pin also earns every output path a reconvergence credit, because the timer removes the derates'
+early and late spread on the part of the clock tree that the port's register shares with the reference register.
+A number from the clock port shares no part of the tree, so each output's number carries its own credit as well.
+The credit depends on where the register's clock path leaves the reference register's, and it is largest for the
+registers on the reference register's own branch. Inputs earn no credit. Where the paths of one port earn
+different credits, the port takes the credit that keeps its worst slack. Each of its paths then has at least that
+slack, but a path with a smaller credit can show more slack than with the project's constraints, by at most the
+difference. The credits on the layouts of run R24, for setup and hold alike unless two figures are given (setup,
+then hold), are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - level
+     - output ports
+     - credit at SS, ps
+     - credit at FF, ps
+   * - top
+     - ``rsp_rdata``
+     - 22.8 to 40.7
+     - 13.7 to 23.1
+   * - top
+     - ``rsp_tag``
+     - 35.2
+     - 23.1
+   * - top
+     - ``rsp_valid``
+     - 35.2
+     - 20.2
+   * - top
+     - ``req_ready``
+     - 15.5, 35.2
+     - 11.0, 20.2
+   * - top
+     - ``pt_out_data``
+     - 15.5 to 28.5
+     - 9.3 to 16.5
+   * - top
+     - ``pt_out_tag``, ``pt_out_valid``
+     - 28.5
+     - 16.5
+   * - top
+     - ``cfg_ack``, ``cfg_rdata``
+     - 11.8
+     - 5.5
+   * - top
+     - ``scan_out``
+     - 11.8 to 28.5
+     - 5.5 to 16.5
+   * - partition
+     - ``rsp_rdata``
+     - 6.3 to 15.3, 6.3 to 29.2
+     - 3.1 to 11.3
+   * - partition
+     - ``rsp_valid``
+     - 6.3
+     - 11.3
+   * - partition
+     - ``req_stall``
+     - 6.3
+     - 8.8
+   * - partition
+     - ``scan_out``
+     - 6.3 to 11.8
+     - 3.1 to 8.8
+
+Two port groups have paths of different credits. At the top, a hold path of ``req_ready`` can show up to 19.6 ps
+(SS) and 10.9 ps (FF) more slack than with the project's constraints, and in the partition a path of ``rsp_rdata``
+up to 17.4 ps (SS) and 4.6 ps (FF).
+
+The bounded crossings ignore clock latency, so they take no credit. The crossing from the ``cfg_clk`` registers
+to ``req_ready`` ends at a port with a resolved budget, and the hand-off SDC gives it the resolved insertion delay
+and credit as extra slack (397 ps at SS in ``func`` on the layouts of run R24, where the project's constraints
+give it 159 ps). No other crossing ends at a budgeted port.
 
 The target checks every SDC file. A fresh session reads the hand-off netlist, the SPEF and the SDC alone, and its
 worst and total slack in setup and hold, and the worst slack through every signal port, are compared with those of
 the writing session. The check fails on a file that sources or names anything of the project's, on a reader's
-warning, on a port that only one session times, and on a slack outside the bound above. Clock ports are left out,
-because their slack is that of the clock paths through them. ``LEVEL_sdc.txt`` gives both sessions' worst slacks and
-the largest port loss for each mode and corner.
+warning, on a port that only one session times, and on a worst or port slack that differs from the writing
+session's by more than 0.01 ps. Clock ports are left out, because their slack is that of the clock paths through
+them. ``LEVEL_sdc.txt`` gives both sessions' worst slacks and the largest port loss for each mode and corner. On the
+layouts of run R24 every port of both levels keeps its slack in every mode and corner, where the numbers without
+the credit had cost outputs up to 40.7 ps at SS and 23.1 ps at FF at the top, and 29.2 ps at SS in the partition.
 
 ``make handoff-faults`` shows each check failing on a bad input: extraction rules with a second model, a partition
 GDS short of one SRAM, the flow's own GDS of the top, the partition's SDC as the timer writes it (with its reference
 pins) and without its input delays, and a fast timing view that carries the slow clock-to-output.
+``make handoff-sdc-fault-credit`` fails the SDC check on the partition's SDC at SS with every output's credit taken
+off again.
 
 Source of the figures
 =====================

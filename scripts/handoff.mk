@@ -127,8 +127,8 @@ handoff-manifest:
 	cat $(HANDOFF_DIR)/manifest.txt
 
 # Each check must fail on a bad input: extraction rules of two corners, a partition GDS short of one SRAM, the
-# flow's own GDS of the top, the partition's SDC as the timer wrote it and without its input delays, and a fast
-# view that carries the slow clock-to-output.
+# flow's own GDS of the top, the partition's SDC as the timer wrote it, without its input delays and with every
+# output's clock credit added back, and a fast view that carries the slow clock-to-output.
 HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 
 handoff-faults:
@@ -150,6 +150,8 @@ handoff-faults:
 	grep -q 'is not standalone: -reference_pin' $(HANDOFF_WORK)/fault_reference.compare.txt
 	if $(MAKE) --no-print-directory handoff-sdc-fault-inputs; then echo "the SDC without input delays passed"; exit 1; fi
 	grep -q 'is timed in one session only' $(HANDOFF_WORK)/fault_inputs.compare.txt
+	if $(MAKE) --no-print-directory handoff-sdc-fault-credit; then echo "the SDC without its credits passed"; exit 1; fi
+	grep -q 'hold slack .* ps against' $(HANDOFF_WORK)/fault_credit.compare.txt
 	sed -e 's/^library (bank_partition_SS)/library (bank_partition_FF)/' -e 's/nom_voltage : 0.63;/nom_voltage : 0.77;/' \
 	  $(HANDOFF_DIR)/bank_partition/bank_partition_SS.lib > $(HANDOFF_FAULT)/bank_partition_FF.lib
 	if python3 scripts/handoff_liberty_check.py bank_partition \

@@ -7,7 +7,7 @@ import sys
 
 
 def read_figures(path):
-    figures = {"ports": {}, "clocks": {}, "references": {}}
+    figures = {"ports": {}, "clocks": {}, "references": {}, "credits": {}}
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -19,6 +19,8 @@ def read_figures(path):
                 figures[words[0] + "s"][words[1]] = (words[2], words[3])
             elif words[0] == "reference":
                 figures["references"][words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "credit":
+                figures["credits"][(words[1], words[2])] = (float(words[3]), float(words[4]))
     return figures
 
 
@@ -58,15 +60,18 @@ def main():
                 if found and found.group(2) not in expected:
                     faults.append("reader: " + line.strip())
 
-    # A number can't carry the reconvergence credit that a reference pin's clock path shares with a register's, so
-    # a port may lose up to the reference pin's spread of early and late arrival, and never gain.
-    if not source["references"]:
-        spread = 0.0
-    else:
-        spread = max(late - early for early, late in source["references"].values())
+    # Each port's number carries the reconvergence credit that keeps the port's worst slack, so every port keeps its
+    # slack. A path of the port with a smaller credit may gain, by as much as the writer records.
+    if source["references"] and not source["credits"]:
+        faults.append("reference pins resolved without the ports' credits")
+    largest_credit = max((abs(credit) for credit, gain in source["credits"].values()), default=0.0)
+    largest_gain = max(((gain, port) for (port, side), (credit, gain) in source["credits"].items()), default=(0.0, ""))
 
     lines = [f"hand-off SDC check, {arguments.name} (written by scripts/handoff_sdc_compare.py)", ""]
-    lines.append(f"reference pins resolved {len(source['references'])}, largest early-late spread {spread:.2f} ps")
+    lines.append(f"reference pins resolved {len(source['references'])}, port delays {len(source['credits'])}, "
+                 f"largest credit {largest_credit:.2f} ps")
+    lines.append(f"largest gain of a port's path over its own slack {largest_gain[0]:.2f} ps"
+                 + (f" at {largest_gain[1]}" if largest_gain[0] > 0 else ""))
     lines.append("")
     lines.append(f"{'check':6} {'source ps':>11} {'alone ps':>11} {'source TNS':>11} {'alone TNS':>11} "
                  f"{'source ends':>12} {'alone ends':>11}")
@@ -78,7 +83,7 @@ def main():
         alone_worst, alone_total, alone_ends = standalone[check]
         lines.append(f"{check:6} {worst:11.2f} {alone_worst:11.2f} {total:11.2f} {alone_total:11.2f} "
                      f"{ends:12d} {alone_ends:11d}")
-        if not -tolerance <= worst - alone_worst <= spread + tolerance:
+        if abs(worst - alone_worst) > tolerance:
             faults.append(f"worst {check} slack {alone_worst:.2f} ps against {worst:.2f} ps")
         if alone_total > total + tolerance or alone_ends < ends:
             faults.append(f"{check} violations fewer than the source's")
@@ -95,7 +100,7 @@ def main():
                     faults.append(f"{port} is timed in one session only")
                 continue
             loss = float(before) - float(after)
-            if not -tolerance <= loss <= spread + tolerance:
+            if abs(loss) > tolerance:
                 faults.append(f"{port} {('setup', 'hold')[side]} slack {after} ps against {before} ps")
             if abs(loss) > abs(largest[side][0]):
                 largest[side] = (loss, port)
