@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] scan_enable_free.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains by leaf
+source [file join [file dirname [info script]] ../common/scan_restitch.tcl]
+estimate_parasitics -placement
+
 # setup and hold
 source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper

@@ -3,7 +3,8 @@
 # cut into vertical stripes of equal count, one a chain, west to east. A chain runs north through the west half of
 # its stripe and back south through the east half, so that both of its ends lie at the pin edge. SDFH has only QN,
 # so every flop inverts the shifted data. scan_chains.txt beside the results lists each chain's flops from scan_in
-# to scan_out with its count of inversions, for the shift simulation.
+# to scan_out with its count of inversions, for the shift simulation. The partition orders its chains again by clock
+# leaf once the tree is built (scan_restitch.tcl), and rewrites the record then.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
