@@ -51,10 +51,21 @@ set output_delay {
     scan_out        250
 }
 
+# minimum input budgets in ps, from the earliest flat arrivals at the pins (see the plan, partition port budgets)
+# The other inputs keep 0, because the partition pads none of them at 0 and a budget would only bind the top.
+set input_min_delay {
+    core_rst_n       9
+    req_lane_mask   27
+    req_bank        17
+    req_row          9
+    req_wdata        4
+}
+
 # inputs
 dict for {port delay} $input_delay {
+    set minimum [expr {[dict exists $input_min_delay $port] ? [dict get $input_min_delay $port] : 0}]
     set_input_delay {*}$outside -max $delay [get_ports $port]
-    set_input_delay {*}$outside -min 0 [get_ports $port]
+    set_input_delay {*}$outside -min $minimum [get_ports $port]
 }
 
 # outputs

@@ -30,6 +30,24 @@ set outside [at_mean_arrival core_clk]
 set port_delay 2500
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $port_delay $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# minimum input budgets in ps as in func, since the flat arrivals are the same in both modes
+set input_min_delay {
+    core_rst_n       9
+    req_lane_mask   27
+    req_bank        17
+    req_row          9
+    req_wdata        4
+}
+set inputs_by_minimum {}
+foreach input $inputs {
+    regsub {\[\d+\]$} [get_full_name $input] {} port
+    set minimum [expr {[dict exists $input_min_delay $port] ? [dict get $input_min_delay $port] : 0}]
+    dict lappend inputs_by_minimum $minimum $input
+}
+dict for {minimum ports} $inputs_by_minimum {
+    set_input_delay {*}$outside -min $minimum $ports
+}
+
 set_output_delay {*}$outside -max $port_delay [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

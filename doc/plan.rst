@@ -744,6 +744,113 @@ path arcs the top's tree reads. The routed partition (run R5) has a mean inserti
 116 ps at FF, with its SRAM clock pins 9 ps later, against the 250 ps planned. The top drives each partition's
 clock pin early by that amount.
 
+Minimum input budgets
+---------------------
+
+The budgets of the table above are maximum delays. The minimum delay of an input is the earliest that the top's
+data can reach the pin after the mean clock arrival at the partition's flops, and the partition's hold repair pads
+only what that delay leaves uncovered. Because one master is placed four times, a pin's minimum budget follows the
+earliest of its four instances. ``make partition-arrivals`` reads both levels' final netlists and extracted
+parasitics as the flat timing does, and at SS and FF in ``func`` and ``shift`` gives the earliest arrival at each
+input's port buffer after the mean clock arrival at the flops of the same instance. It also gives each arrival less
+the cell delay of the hold, setup repair and slew repair buffers that the top has on the path, because a top with
+fewer buffers on the arm can lose any of them while the wire stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 18 16 12
+
+   * - inputs
+     - least arrival, SS
+     - least arrival, FF
+     - earliest instance
+     - least arrival without the top's buffers
+     - minimum budget
+   * - ``req_wdata``
+     - 50.9 ps
+     - 18.1 ps
+     - ``u_partition2``
+     - 4.2 ps
+     - 4 ps
+   * - ``req_row``
+     - 61.5 ps
+     - 23.7 ps
+     - ``u_partition2``
+     - 9.8 ps
+     - 9 ps
+   * - ``req_bank``
+     - 74.2 ps
+     - 34.1 ps
+     - ``u_partition2``
+     - 17.2 ps
+     - 17 ps
+   * - ``req_lane_mask``
+     - 89.9 ps
+     - 37.1 ps
+     - ``u_partition2``
+     - 37.1 ps
+     - 27 ps
+   * - ``core_rst_n``
+     - 162.8 ps
+     - 69.1 ps
+     - ``u_partition0``
+     - 9.2 ps
+     - 9 ps
+   * - ``req_write``
+     - 269.0 ps
+     - 126.0 ps
+     - ``u_partition0``
+     - 89.0 ps
+     - 0
+   * - ``req_valid``
+     - 261.1 ps
+     - 134.8 ps
+     - ``u_partition0``
+     - 94.2 ps
+     - 0
+   * - ``rsp_pop``
+     - 237.1 ps
+     - 122.2 ps
+     - ``u_partition0``
+     - 88.3 ps
+     - 0
+   * - ``scan_in``
+     - 111.5 ps
+     - 60.3 ps
+     - ``u_partition1``
+     - 0.3 ps
+     - 0
+   * - ``scan_en``
+     - held constant
+     - held constant
+     -
+     -
+     - 0
+
+The figures are those of the layouts of run R24. The arrivals are the same in both modes, and FF gives the least
+in every group. The request data leaves the dispatch register at the west end of the arm, whose flops stand next
+to the pins of ``u_partition0`` and ``u_partition2``. Their early clock arrival is 19 to 29 ps before those
+partitions' mean at FF, so the earliest bits arrive after little more than the flop's clock-to-output delay.
+
+A minimum budget is the smaller of two bounds, rounded down to a whole picosecond: the least arrival less 10 ps,
+and the least arrival without the top's buffers. The 10 ps cover a clock tree of the top that clocks the dispatch
+register earlier against the partitions, a third of the 28.1 ps of flat skew at FF (run R24). The second bound
+covers an arm that keeps none of its repair buffers. The figures are taken again on the top of revision 1.2
+before its closing run, with the same target, and a budget above its new bound is lowered.
+
+``req_write`` and the flow-control pins ``req_valid`` and ``rsp_pop`` keep 0, although their flat arrivals would
+allow more, because the partition pads none of them at 0 and a budget there would only bind the top. The
+flow-control pins also come from the other partitions' registers through the stall OR and the merge AND at the
+crossing. ``scan_in`` keeps 0 by the rule, since it comes from the east edge behind up to four setup repair
+buffers. ``scan_en`` is held in both modes, so it has no flat arrival, and the flow, which leaves it free during
+repair, pads it against 0.
+
+The partition's own check is more pessimistic than flat timing at these pins, and the budgets do not count on
+the difference. It times an input from the early clock arrival at its reference register, which the derate puts
+before the mean, against the late arrival at the capture flop, without credit for their common clock path. Flat
+timing credits the common path from the die's clock pin. Flat timing at SS and FF in both modes
+(``make flat-timing``) and the top's check against the partition's timing views prove every changed budget.
+
 Power
 =====
 

@@ -112,4 +112,41 @@ flat-timing-record:
 	cp $(FLAT_WORK)/summary.txt $(foreach run,$(FLAT_RUNS),$(FLAT_WORK)/$(run).txt) \
 	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/clock_$(corner).txt) runs/flat_timing/
 
-.PHONY: flat-timing clock-report flat-timing-record
+# earliest arrivals at the partition's input pins in the flat design, from which its minimum input budgets are taken
+arrivals_report = $(FLAT_WORK)/arrivals_$(flat_corner)_$(flat_mode)
+
+arrivals-run-%: $(FLAT_MADE_INPUTS)
+	$(flat_inputs_check)
+	rm -f $(arrivals_report).txt $(arrivals_report).tsv $(arrivals_report).pins.tsv
+	$(call flat_session,$(flat_mode)) ARRIVALS_REPORT=$(arrivals_report) \
+	  laypnr -exit scripts/partition_arrivals.tcl > $(arrivals_report).log 2>&1; status=$$?; \
+	$(call flat_warnings,$(arrivals_report)); \
+	grep -h '^Error' $(arrivals_report).log; test -s $(arrivals_report).tsv || status=1; exit $$status
+
+# the least arrival of each pin group over the four instances, by corner and mode
+arrivals_table = awk -F'\t' -v runs='$(FLAT_RUNS)' ' \
+  BEGIN { count = split(runs, run, " ") } \
+  !($$1 in seen) { seen[$$1] = 1; order[++groups] = $$1 } \
+  $$5 == "constant" { held[$$1 " " $$3 "_" $$4] = 1; next } \
+  { key = $$1 " " $$3 "_" $$4; if (!(key in least) || $$5 + 0 < least[key]) least[key] = $$5 + 0; \
+    if (!($$1 in lowest) || $$5 + 0 < lowest[$$1]) { lowest[$$1] = $$5 + 0; where[$$1] = $$2 " " $$3 " " $$4 " " $$6 } \
+    if (!($$1 in bare) || $$10 + 0 < bare[$$1]) bare[$$1] = $$10 + 0 } \
+  END { printf "%-14s", "group"; for (r = 1; r <= count; r++) printf "%10s", run[r]; \
+    printf "%8s %11s  %s\n", "least", "unbuffered", "at"; \
+    for (g = 1; g <= groups; g++) { name = order[g]; printf "%-14s", name; \
+      for (r = 1; r <= count; r++) { key = name " " run[r]; \
+        if (key in least) printf "%10.1f", least[key]; else printf "%10s", (key in held) ? "constant" : "-" } \
+      if (name in lowest) printf "%8.1f %11.1f  %s\n", lowest[name], bare[name], where[name]; \
+      else printf "%8s %11s\n", "-", "-" } }'
+
+partition-arrivals:
+	mkdir -p $(FLAT_WORK)
+	$(flat_every) $(foreach run,$(FLAT_RUNS),arrivals-run-$(subst _,-,$(run))); status=$$?; \
+	for run in $(FLAT_RUNS); do test -s $(FLAT_WORK)/arrivals_$$run.tsv || status=1; done; \
+	{ echo "earliest arrival at the partition pins after the mean clock arrival at the instance's flops, ps"; \
+	  echo "top $(FLAT_TOP_NETLIST), partition $(FLAT_PARTITION_NETLIST) (written by make partition-arrivals)"; \
+	  echo; cat $(foreach run,$(FLAT_RUNS),$(FLAT_WORK)/arrivals_$(run).tsv) 2>/dev/null | $(arrivals_table); \
+	} > $(FLAT_WORK)/arrivals_summary.txt; \
+	cat $(FLAT_WORK)/arrivals_summary.txt; exit $$status
+
+.PHONY: flat-timing clock-report flat-timing-record partition-arrivals
