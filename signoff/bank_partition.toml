@@ -31,6 +31,52 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout scripts; the RTL ties scan_out low"
 
 # port budgets of the partition, split from the top's one-cycle crossings (see the plan, partition port budgets)
+# The minimum budgets come from the flat arrivals, the same in both modes, and their entries come first.
+[[timing.port]]
+name = "req_wdata"
+modes = ["func"]
+input_ns = [0.004, 0.6]
+
+[[timing.port]]
+name = "req_row"
+modes = ["func"]
+input_ns = [0.009, 0.6]
+
+[[timing.port]]
+name = "req_bank"
+modes = ["func"]
+input_ns = [0.017, 0.6]
+
+[[timing.port]]
+name = "req_lane_mask"
+modes = ["func"]
+input_ns = [0.027, 0.6]
+
+[[timing.port]]
+name = "req_wdata"
+modes = ["shift"]
+input_pct = [0.04, 25.0]
+
+[[timing.port]]
+name = "req_row"
+modes = ["shift"]
+input_pct = [0.09, 25.0]
+
+[[timing.port]]
+name = "req_bank"
+modes = ["shift"]
+input_pct = [0.17, 25.0]
+
+[[timing.port]]
+name = "req_lane_mask"
+modes = ["shift"]
+input_pct = [0.27, 25.0]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_pct = [0.09, 25.0]
+
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
@@ -55,7 +101,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.009, 0.5]
 
 [[timing.port]]
 name = "scan_*"
