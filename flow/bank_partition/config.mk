@@ -83,6 +83,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PARTITION_FLOW)/grt_post.tcl
 # and the partition must keep the 4.7 ps that it had before the ends that meet were left unpadded.
 export POST_DETAIL_ROUTE_TCL = $(PARTITION_FLOW)/eco.tcl
 export ECO_HOLD_SLACK_MARGIN = 6
+# Setup keeps a margin there too: the hold buffers of this repair and the routes of their nets took an input path
+# into the conflict compare 2.7 ps under 0 once the database was routed again with a setup margin of 0.
+export ECO_SETUP_SLACK_MARGIN = 8
 
 # antennas
 # ASAP7 has no antenna rules, so one round each finds nothing and costs little.

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper
 detailed_placement
