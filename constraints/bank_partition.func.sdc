@@ -55,10 +55,10 @@ set output_delay {
 # The other inputs keep 0, because the partition pads none of them at 0 and a budget would only bind the top.
 set input_min_delay {
     core_rst_n       9
-    req_lane_mask   27
+    req_lane_mask    1
     req_bank        17
-    req_row          9
-    req_wdata        4
+    req_row          4
+    req_wdata        3
 }
 
 # inputs

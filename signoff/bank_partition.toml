@@ -35,12 +35,12 @@ reason = "scan flops are swapped in and stitched by the layout scripts; the RTL 
 [[timing.port]]
 name = "req_wdata"
 modes = ["func"]
-input_ns = [0.004, 0.6]
+input_ns = [0.003, 0.6]
 
 [[timing.port]]
 name = "req_row"
 modes = ["func"]
-input_ns = [0.009, 0.6]
+input_ns = [0.004, 0.6]
 
 [[timing.port]]
 name = "req_bank"
@@ -50,17 +50,17 @@ input_ns = [0.017, 0.6]
 [[timing.port]]
 name = "req_lane_mask"
 modes = ["func"]
-input_ns = [0.027, 0.6]
+input_ns = [0.001, 0.6]
 
 [[timing.port]]
 name = "req_wdata"
 modes = ["shift"]
-input_pct = [0.04, 25.0]
+input_pct = [0.03, 25.0]
 
 [[timing.port]]
 name = "req_row"
 modes = ["shift"]
-input_pct = [0.09, 25.0]
+input_pct = [0.04, 25.0]
 
 [[timing.port]]
 name = "req_bank"
@@ -70,7 +70,7 @@ input_pct = [0.17, 25.0]
 [[timing.port]]
 name = "req_lane_mask"
 modes = ["shift"]
-input_pct = [0.27, 25.0]
+input_pct = [0.01, 25.0]
 
 [[timing.port]]
 name = "core_rst_n"
