@@ -54,11 +54,11 @@ set output_delay {
 # minimum input budgets in ps, from the earliest flat arrivals at the pins (see the plan, partition port budgets)
 # The other inputs keep 0, because the partition pads none of them at 0 and a budget would only bind the top.
 set input_min_delay {
-    core_rst_n       9
-    req_lane_mask    1
-    req_bank        17
-    req_row          4
-    req_wdata        3
+    core_rst_n      19
+    req_lane_mask    6
+    req_bank        25
+    req_row          9
+    req_wdata        8
 }
 
 # inputs

@@ -33,11 +33,11 @@ set_input_delay {*}$outside -max $port_delay $inputs
 
 # minimum input budgets in ps as in func, since the flat arrivals are the same in both modes
 set input_min_delay {
-    core_rst_n       9
-    req_lane_mask    1
-    req_bank        17
-    req_row          4
-    req_wdata        3
+    core_rst_n      19
+    req_lane_mask    6
+    req_bank        25
+    req_row          9
+    req_wdata        8
 }
 set inputs_by_minimum {}
 foreach input $inputs {

@@ -35,47 +35,47 @@ reason = "scan flops are swapped in and stitched by the layout scripts; the RTL 
 [[timing.port]]
 name = "req_wdata"
 modes = ["func"]
-input_ns = [0.003, 0.6]
+input_ns = [0.008, 0.6]
 
 [[timing.port]]
 name = "req_row"
 modes = ["func"]
-input_ns = [0.004, 0.6]
+input_ns = [0.009, 0.6]
 
 [[timing.port]]
 name = "req_bank"
 modes = ["func"]
-input_ns = [0.017, 0.6]
+input_ns = [0.025, 0.6]
 
 [[timing.port]]
 name = "req_lane_mask"
 modes = ["func"]
-input_ns = [0.001, 0.6]
+input_ns = [0.006, 0.6]
 
 [[timing.port]]
 name = "req_wdata"
 modes = ["shift"]
-input_pct = [0.03, 25.0]
+input_pct = [0.08, 25.0]
 
 [[timing.port]]
 name = "req_row"
 modes = ["shift"]
-input_pct = [0.04, 25.0]
+input_pct = [0.09, 25.0]
 
 [[timing.port]]
 name = "req_bank"
 modes = ["shift"]
-input_pct = [0.17, 25.0]
+input_pct = [0.25, 25.0]
 
 [[timing.port]]
 name = "req_lane_mask"
 modes = ["shift"]
-input_pct = [0.01, 25.0]
+input_pct = [0.06, 25.0]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
-input_pct = [0.09, 25.0]
+input_pct = [0.19, 25.0]
 
 [[timing.port]]
 name = "req_*"
@@ -101,7 +101,7 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.009, 0.5]
+input_ns = [0.019, 0.5]
 
 [[timing.port]]
 name = "scan_*"
