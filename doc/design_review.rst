@@ -3,13 +3,14 @@ Design review
 ===============
 
 The plan was reviewed before design work, against the requirements alone. Each case below was worked through the
-plan and shown to fail, and the plan was fixed. No limit was relaxed. R1 to R12 come from the first review and S1
-to S4 from a second review of the fixed plan. T1 to T4 come from a review, against the requirements and the plan
-alone, of a proposed change that asserted each reset asynchronously through a synchronizer built from flops with
-asynchronous set and reset. The review found the change unsafe (T2, T3), so it was withdrawn and the RTL checks
-wait for reset instead (see the plan, section Resets). E1 to E6 come from a review of revision 1.1, which adds the
-request counters as a functional ECO, against the requirements and the released specification. The last column names
-the test or run and says whether it passes; the runs are recorded in ``runs/``.
+plan and shown to fail, and the plan was fixed. No limit was relaxed. R1 to R12 come from the first review and S1 to
+S4 from a second review of the fixed plan. T1 to T4 come from a review, against the requirements and the plan alone,
+of a proposed change that asserted each reset asynchronously through a synchronizer built from flops with
+asynchronous set and reset. The review found the change unsafe (T2, T3), so it was withdrawn and the RTL checks wait
+for reset instead (see the plan, section Resets). E1 to E6 come from a review of revision 1.1, which adds the
+request counters as a functional ECO, against the requirements and the released specification. P1 to P6 come from a
+review of the plan's section Revision 1.2, which recovers area and power, against the requirements and the plan. The
+last column names the test or run and says whether it passes; the runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +221,54 @@ the test or run and says whether it passes; the runs are recorded in ``runs/``.
        counts.
      - testbench run counter_resets, a request held through a core reset, a cfg reset and both, an access in the
        first cycle after each, and idle reads that give exactly one stall cycle after a core reset, passes
+   * - P1
+     - A partition input hold budget taken from the request bus is wrong for the flow-control pins and for pins near
+       the dispatch register. ``rsp_pop`` and ``req_valid`` come from the other partitions' flags through the gates
+       at the crossing in about 45 ps at FF, and with tens of ps of skew between partitions a budget of 50 ps drops
+       hold buffers that flat hold needs. One master serves four instances, and a top with fewer arm buffers brings
+       arrivals earlier than the old top.
+     - high
+     - A pin's minimum budget is the least of its four instances' earliest flat arrivals at SS and FF in each mode,
+       less a stated margin (5 ps), and no more than the least arrival without the top's buffers, measured on
+       revision 1.2's own top. ``req_valid`` and ``rsp_pop`` keep 0.
+     - the budgets' derivation from the closing build's arrivals (the plan, section Partition port budgets); flat
+       timing at SS and FF in both modes on the closing build: hold +6.23 ps at FF inside a partition and +42.03 ps
+       at its edge, +10.84 ps at SS (run R28), passes
+   * - P2
+     - Changing the partition's input budget edits a locked limit and relaxes its hold target.
+     - -
+     - Not a fault here: the locked partition limits hold clocks, IR share, layers, SRAM power and the outline, not
+       port budgets. The budgets are the plan's split of the flat requirement, in the partition's own sign-off
+       configuration and constraints.
+     - -
+   * - P3
+     - A planned repeater tree on the arm's upper layers does not fit: M6 is the only upper east-west layer, with
+       about 700 usable tracks across the arm against 1,266 request bits and the clock trunk.
+     - medium
+     - The tree keeps the floorplan's layers and saves by fewer, evenly spaced stages and one branch point. It is
+       proven at global route before the budgets are taken from it.
+     - global route of the top with and without the planned chains and the class table of setup repair buffers
+       (run R27: 8,652 against 1,913 setup repair cells and 3,981 planned); the budgets taken on the top that has
+       them (run R28), passes
+   * - P4
+     - Removing non-SLVT buffers could push the SLVT share over 28%.
+     - -
+     - Not a fault here: SLVT is 3.10% of cells flat in revision 1.1. The share stays in the targets.
+     - ``make layout-checks`` shares on the closing build: 6.24% of cells flat (run R28), passes
+   * - P5
+     - The buffer bound can be met without removing buffers, by planned repeaters or renamed buffers outside the
+       three named classes, and its start figure came from release 1.0.
+     - medium
+     - The bound is on every placed cell, flat: at most 152,000 against revision 1.1's 163,945. The class table
+       only explains the saving.
+     - ``make cell-classes`` on the closing build: 148,328 placed cells flat, the planned repeaters counted (run
+       R28), passes
+   * - P6
+     - With the testbench locked, a mutant that survives in new power-saving RTL cannot get a better test.
+     - low
+     - Such a survivor is listed in ``tb/pending`` with its figure and reported. The mutant bars still apply.
+     - sign-off mutants on the folded and changed RTL (run R28): top 30 of 30 and 18 of 20 (the two survivors are
+       release 1.0's FIFO full flags), partition 30 of 30 and 20 of 20 with a stuck test enable of an SRAM's clock
+       gate set aside by the command; no survivor in new RTL, passes. A gate enable stuck at 1 changes power only,
+       so no functional test can catch it.
+

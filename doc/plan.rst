@@ -44,6 +44,13 @@ Changes since the freeze:
      - the RTL checks of the queue, output FIFO, partition and merge start once reset has been seen at an edge;
        the netlists are unchanged
      - the top's gate-level runs from random starts (run R11, gatesim), see Resets
+   * - 8680eb8
+     - revision 1.1 folded into the sources: the request counters, their event stages and the wider control data
+     - the released function of revision 1.1 (section Revision 1.1)
+   * - 86052c6
+     - a clock gate in front of each bank SRAM, enabled by its chip enable
+     - the workload power report of run R26: each SRAM's clock pin takes 2.69 mW at every edge, enabled or not
+       (section Revision 1.2)
 
 The release build (runs R21 and R22, commit 480162d) has these outlines, the placed size of section Placed cells
 (163,374 cells) and the margins of the README's table of targets. Both levels were built from an empty build folder
@@ -55,6 +62,10 @@ timing of the SRAMs with other than their typical views.
 Revision 1.1 (section Revision 1.1) is built from release 1.0 by its ECO; its closing build (runs R24 and R25,
 commit 0b298d2) passes sign-off and the release bars with the partition, and leaves the release's outlines as
 they are.
+
+Revision 1.2 (section Revision 1.2) has revision 1.1's function in its sources and a new implementation of both
+levels in the same outlines. Its closing build (runs R28 and R29, commit 8fae1fa) passes sign-off and the release
+bars at both levels and meets the revision's bounds on placed cells and power.
 
 Levels and names
 ================
@@ -366,8 +377,8 @@ Placed cells
 
 The first estimate of 26,000 cells a partition and 17,000 at the top, about 121,000 placed, counted the cells of the
 function. The layout adds buffers for the clock trees, the ports, hold and the long wires of the arm. The table
-gives every placed cell by class in the final layouts of the closing build (run R21), as ``make cell-classes``
-counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
+gives every placed cell by class in the final layouts of revision 1.2's closing build (run R28), as ``make
+cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -379,59 +390,64 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
      - flat, cells
      - share of flat
    * - logic from synthesis
-     - 13,137 (1,472.9)
-     - 7,917 (561.8)
-     - 60,465
-     - 37.0%
+     - 13,596 (1,532.0)
+     - 8,434 (624.4)
+     - 62,818
+     - 42.4%
    * - logic made by the flow (rebuilt cones, split merge)
-     - 2,221 (256.0)
-     - 1,351 (126.2)
-     - 10,235
-     - 6.3%
+     - 1,459 (174.9)
+     - 1,028 (138.4)
+     - 6,864
+     - 4.6%
    * - scan flops
-     - 8,191 (2,997.0)
-     - 5,742 (2,103.7)
-     - 38,506
-     - 23.6%
+     - 8,191 (2,997.7)
+     - 5,816 (2,125.2)
+     - 38,580
+     - 26.0%
    * - clock gates
-     - 115 (31.9)
+     - 123 (34.1)
      - 89 (24.7)
-     - 549
-     - 0.3%
+     - 581
+     - 0.4%
    * - tie cells
      - 0
-     - 10 (0.4)
-     - 10
+     - 0
+     - 0
      - 0.0%
    * - clock tree buffers
-     - 500 (131.2)
-     - 320 (61.7)
-     - 2,320
-     - 1.4%
+     - 584 (153.3)
+     - 270 (59.4)
+     - 2,606
+     - 1.8%
    * - port buffers
-     - 2,250 (177.8)
-     - 2,638 (182.9)
-     - 11,638
-     - 7.1%
+     - 2,254 (175.1)
+     - 2,630 (178.2)
+     - 11,646
+     - 7.9%
    * - hold buffers
-     - 3,988 (304.2)
-     - 3,326 (258.6)
-     - 19,278
-     - 11.8%
+     - 990 (77.8)
+     - 2,776 (219.4)
+     - 6,736
+     - 4.5%
    * - setup repair buffers
-     - 2,882 (247.0)
-     - 7,991 (648.9)
-     - 19,519
-     - 11.9%
+     - 2,869 (246.7)
+     - 2,001 (134.8)
+     - 13,477
+     - 9.1%
+   * - planned arm repeaters
+     - 0
+     - 3,980 (572.0)
+     - 3,980
+     - 2.7%
    * - slew and load repair buffers
-     - 14 (1.4)
-     - 798 (82.4)
-     - 854
-     - 0.5%
+     - 21 (1.8)
+     - 956 (82.2)
+     - 1,040
+     - 0.7%
    * - placed cells
-     - 33,298 (5,619.4)
-     - 30,182 (4,051.3)
-     - 163,374
+     - 30,087 (5,393.3)
+     - 27,980 (4,158.7)
+     - 148,328
      - 100%
    * - tap and row-end cells, not counted
      - 1,195 (34.8)
@@ -441,27 +457,25 @@ counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
 Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
-into an OR2 and an OR3. The first five classes of the table are the function. They hold 23,664 cells in the
-partition and 15,109 at the top, against 23,086 and 14,131 synthesized, and 109,765 flat, which is 11,235 fewer
+into an OR2 and an OR3. The first five classes of the table are the function. They hold 23,369 cells in the
+partition and 15,367 at the top, against 23,072 and 14,541 synthesized, and 108,843 flat, which is 12,157 fewer
 than the estimate.
 
-The difference from the estimate lies in the other five classes, the 53,609 buffers of the layout (33% of the
-placed cells), for which the estimate had no allowance:
+The other classes are the 39,485 buffers of the layout (27% of the placed cells), for which the estimate had no
+allowance. Release 1.0 (run R21) had 53,609 of them in 163,374 cells, and revision 1.1 163,945 cells in all. The
+plan's section Revision 1.2 gives the causes and the fixes.
 
-* Hold buffers repair hold at FF. Most sit on scan paths, from a flop's output straight into the next flop's scan
-  input across clock leaves, and behind the inputs, whose minimum delay is 0. Both levels repair only the ends that
-  miss, with a repair of the routed database for what extraction moves. In the partition that removed 1,013 hold
-  buffers (run R14), where the stock repair also padded ends that met narrowly.
-* Setup repair buffers are mostly the top's. On the top's layout of run R10, about 4,600 sat on the request fan-out
-  and 2,100 on the merged read data. Each of the 1,201 request bits that all partitions share (write, banks, rows
-  and data) leaves its dispatch flop at the west end as one tree with a branch to the facing pins of NW and SW and
-  one to those of NE and SE, which lie at the mirrored position. On that layout a tree spanned 290 um on average
-  from the flop to its farthest pin, with 419 um of routed wire, and carried 5.2 cells: 3.8 setup repair buffers,
-  0.5 slew repair buffers, 0.9 inverters of synthesis behind the flop's inverted output and a few hold buffers, and
-  the merged read data crossed 200 um from the OR2 of the east pair to their OR3 with 2.1 repeaters a bit. The
-  request must arrive at the partition pins 600 ps after the clock, which leaves about 500 ps from the dispatch
-  flop's clock. Buffered for slew and load alone, the top missed setup at 199 ends by up to 352 ps (the worst at a
-  request row pin), and setup repair brought the count back to the same number of repair buffers (run R12).
+* Hold buffers repair hold at FF, at the ends that miss only, with a repair of the routed database for what
+  extraction moves. The partition's sit mostly behind its inputs, whose minimum budgets follow the flat arrivals
+  (section Partition port budgets). Its scan chains are stitched by clock leaf once the tree is built, so that a
+  shift link crosses leaves only where its slack allows. The top's sit mostly behind its own input ports.
+* Setup repair buffers and planned repeaters are mostly the top's. Each of the 1,201 request bits that all
+  partitions share (write, banks, rows and data) leaves its dispatch flop at the west end as one chain of BUFx6f
+  with one branch point, at most 150 um a segment, to the facing pins of NW and SW and those of NE and SE, which lie
+  at the mirrored position, and the merged read data crosses from the OR2 of the east pair to their OR3 the same
+  way. In release 1.0 each request tree carried 5.2 cells, 3.8 of them setup repair buffers placed by timing-driven
+  placement while the cells were still heaped (run R27). The request must arrive at the partition pins 600 ps after
+  the clock, which leaves about 500 ps from the dispatch flop's clock.
 * Port buffers isolate every signal port of both levels, so that the partition's timing views and the top's port
   budgets hold whatever drives and loads them.
 * Clock tree buffers and slew and load repair buffers are few.
@@ -758,92 +772,106 @@ fewer buffers on the arm can lose any of them while the wire stays.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 12 18 16 12
+   :widths: 18 11 11 16 14 12 10
 
    * - inputs
      - least arrival, SS
      - least arrival, FF
      - earliest instance
      - least arrival without the top's buffers
+     - bound
      - minimum budget
    * - ``req_wdata``
-     - 50.9 ps
-     - 18.1 ps
-     - ``u_partition2``
-     - 4.2 ps
-     - 4 ps
+     - 76.6 ps
+     - 26.5 ps
+     - ``u_partition0``
+     - 12.8 ps
+     - 12 ps
+     - 8 ps
    * - ``req_row``
-     - 61.5 ps
-     - 23.7 ps
+     - 84.2 ps
+     - 32.9 ps
      - ``u_partition2``
-     - 9.8 ps
+     - 28.9 ps
+     - 27 ps
      - 9 ps
    * - ``req_bank``
-     - 74.2 ps
-     - 34.1 ps
+     - 94.5 ps
+     - 38.6 ps
      - ``u_partition2``
-     - 17.2 ps
-     - 17 ps
+     - 38.6 ps
+     - 33 ps
+     - 25 ps
    * - ``req_lane_mask``
-     - 89.9 ps
-     - 37.1 ps
+     - 68.2 ps
+     - 22.7 ps
      - ``u_partition2``
-     - 37.1 ps
-     - 27 ps
+     - 22.7 ps
+     - 17 ps
+     - 6 ps
    * - ``core_rst_n``
-     - 162.8 ps
-     - 69.1 ps
-     - ``u_partition0``
-     - 9.2 ps
-     - 9 ps
+     - 190.3 ps
+     - 86.7 ps
+     - ``u_partition1``
+     - 23.8 ps
+     - 23 ps
+     - 19 ps
    * - ``req_write``
-     - 269.0 ps
-     - 126.0 ps
-     - ``u_partition0``
-     - 89.0 ps
+     - 152.0 ps
+     - 76.9 ps
+     - ``u_partition3``
+     - 76.9 ps
+     - 71 ps
      - 0
    * - ``req_valid``
-     - 261.1 ps
-     - 134.8 ps
-     - ``u_partition0``
-     - 94.2 ps
+     - 251.7 ps
+     - 114.4 ps
+     - ``u_partition3``
+     - 88.4 ps
+     - 88 ps
      - 0
    * - ``rsp_pop``
-     - 237.1 ps
-     - 122.2 ps
-     - ``u_partition0``
-     - 88.3 ps
+     - 179.5 ps
+     - 95.3 ps
+     - ``u_partition1``
+     - 73.3 ps
+     - 73 ps
      - 0
    * - ``scan_in``
-     - 111.5 ps
-     - 60.3 ps
-     - ``u_partition1``
-     - 0.3 ps
+     - 102.7 ps
+     - 55.5 ps
+     - ``u_partition0``
+     - 11.1 ps
+     - 11 ps
      - 0
    * - ``scan_en``
      - held constant
      - held constant
      -
      -
+     -
      - 0
 
-The figures are those of the layouts of run R24. The arrivals are the same in both modes, and FF gives the least
-in every group. The request data leaves the dispatch register at the west end of the arm, whose flops stand next
-to the pins of ``u_partition0`` and ``u_partition2``. Their early clock arrival is 19 to 29 ps before those
-partitions' mean at FF, so the earliest bits arrive after little more than the flop's clock-to-output delay.
+The figures are those of the closing build of revision 1.2 (run R28), whose partition has the budgets of the last
+column. The arrivals are the same in both modes, and FF gives the least in every group. The request leaves the
+dispatch register at the west end of the arm through the planned repeaters, whose first stage stands next to the
+pins of ``u_partition0`` and ``u_partition2``.
 
-A minimum budget is the smaller of two bounds, rounded down to a whole picosecond: the least arrival less 10 ps,
-and the least arrival without the top's buffers. The 10 ps cover a clock tree of the top that clocks the dispatch
-register earlier against the partitions, a third of the 28.1 ps of flat skew at FF (run R24). The second bound
-covers an arm that keeps none of its repair buffers. The figures are taken again on the top of revision 1.2
-before its closing run, with the same target, and a budget above its new bound is lowered.
+A pin's bound is the smaller of the least arrival less 5 ps and the least arrival without the top's buffers, rounded
+down to a whole picosecond. The 5 ps cover a top whose tree, rebuilt on a changed partition, clocks the dispatch
+register a little earlier against the partitions. The second bound covers an arm that keeps none of its repair
+buffers. The budgets were first taken from the layouts of run R24 with a margin of 10 ps (``req_wdata`` 4,
+``req_row`` 9, ``req_bank`` 17, ``req_lane_mask`` 27 and ``core_rst_n`` 9 ps). The revision 1.2 top, whose planned
+repeaters bring the request earlier, lowered three of them to 3, 4 and 1 ps, which cost the partition 552 cells, and
+the margin of 5 ps on that top's arrivals gave the budgets above (run R27). Each lies at or below the bound that the
+closing build gives.
 
 ``req_write`` and the flow-control pins ``req_valid`` and ``rsp_pop`` keep 0, although their flat arrivals would
-allow more, because the partition pads none of them at 0 and a budget there would only bind the top. The
-flow-control pins also come from the other partitions' registers through the stall OR and the merge AND at the
-crossing. ``scan_in`` keeps 0 by the rule, since it comes from the east edge behind up to four setup repair
-buffers. ``scan_en`` is held in both modes, so it has no flat arrival, and the flow, which leaves it free during
-repair, pads it against 0.
+allow more, because the partition pads none of them at 0 and a budget there would only bind the top. The flow-
+control pins also come from the other partitions' registers through the stall OR and the merge AND at the crossing.
+``scan_in`` keeps 0, because it comes from the east edge behind setup repair buffers that a rebuilt top may lose,
+and its bound of 11 ps would save few cells. ``scan_en`` is held in both modes, so it has no flat arrival, and the
+flow, which leaves it free during repair, pads it against 0.
 
 The partition's own check is more pessimistic than flat timing at these pins, and the budgets do not count on
 the difference. It times an input from the early clock arrival at its reference register, which the derate puts
@@ -1220,3 +1248,40 @@ with 110 ps of delay, and the descriptor SRAMs' leaf buffer copies took the BUFx
 the SRAM clock pin 74 ps late at SS. The top's tree now takes buffers from BUFx4f to BUFx24 only, and each
 descriptor SRAM gets a BUFx12f. Without them the folded top missed setup by 111 ps and then by 9.4 ps at SS, on the
 descriptor SRAMs' read paths into the control port's error status.
+
+Results
+-------
+
+The closing build (run R28) holds 148,328 placed cells flat against the bound of 152,000, and its workload power is
+199.9 mW against 257.5 mW. Both levels pass sign-off. By fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - fix
+     - expected
+     - closing build against revision 1.1
+   * - SRAM clock gates
+     - about 60 mW, cells unchanged
+     - partition power 42.77 mW against 59.03 mW; 8 clock gates and 84 more clock tree buffers a
+       partition, since the tree builder balances each SRAM behind its gate
+   * - minimum input budgets
+     - about 6,000 cells
+     - partition hold buffers 990 against 3,988, together with the scan chains by leaf (2,998 fewer a
+       partition); the partition alone with each fix: 2,083 with the chains, 3,416 with the
+       budgets of R24 (run R27)
+   * - scan chains by clock leaf
+     - about 7,000 cells in the partitions, 300 at the top
+     - as above; the top's chains were left as they are, since only 408 of its hold cells sat on scan links
+   * - planned arm repeaters
+     - up to 2,000 cells and 2 mW
+     - top setup repair buffers 2,001 against 8,086, planned repeaters 3,980, slew and load repair 956 against
+       823; top placed cells 27,980 against 30,753
+   * - the counters' flops on the flow's tree
+     - skew
+     - flat skew 33.3 ps against 67.8 ps at SS
+
+Two further tries were not kept (run R27): a partition tree of BUFx6f and BUFx12f at a skew limit of 20 ps, and
+setup unchecked from ``scan_en`` during the partition's repair. Each gave more cells than the build without it and
+left the partition's hold at FF under the 6 ps that flat timing needs inside it.

@@ -302,6 +302,46 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 0
      - 33,298, 30,753
      - 5,619, 4,125
+   * - R26
+     - both
+     - layout buffers and workload power of revision 1.1 by cause; no flow step
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 33,298, 30,753
+     - 5,619, 4,125
+   * - R27
+     - both
+     - revision 1.2 fix by fix, to the flow's final report; last build before the closing run
+     - +5.6, +54.2 (flow)
+     - 0
+     - +6.2, +8.1 (flow)
+     - -
+     - -
+     - 30,087, 27,980
+     - 5,393, 4,159
+   * - R28
+     - both
+     - make signoff of revision 1.2, fresh clone, SIGNOFF PASS at both
+     - +13.3, +50.6
+     - 0
+     - +4.9, +6.6
+     - -
+     - 0
+     - 30,087, 27,980
+     - 5,393, 4,159
+   * - R29
+     - both
+     - release runs; SIGNOFF PASS at both
+     - +13.3, +50.6
+     - 0
+     - +4.9, +6.6
+     - -
+     - 0
+     - 30,087, 27,980
+     - 5,393, 4,159
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
@@ -309,5 +349,7 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r10_top_to_gds.rst``, R11 ``r11_top_signoff.rst``, R12 ``r12_top_repair_buffers.rst``, R13
 ``r13_reset_checks.rst``, R14 ``r14_partition_hold_repair.rst``, R15 ``r15_top_partition_grid.rst``, R16
 ``r16_top_sram_grid.rst``, R17 ``r17_clean_signoff.rst``, R18 ``r18_closing_signoff.rst``, R19 ``r19_release.rst``, R20
-``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25 ``r24_counters_closing.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
+``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25
+``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
+``r28_closing.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
 ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the runs are in ``runs/images``.

@@ -103,3 +103,29 @@ with one fault, and ended with make's exit status 2.
      - ``_19837_ is a NAND2x1_ASAP7_75t_SL, but synthesis made it a NOR2x1_ASAP7_75t_L``
    * - a netlist that does not exist, ``FLOW_HOME=/nonexistent``
      - ``missing netlist ...``, ``missing LEF ...``
+
+Flat bound
+----------
+
+``make cell-classes`` ends with ``scripts/cell_bound.py``, which adds the partition's count four times, as the
+top's DEF places it, to the top's count and holds the sum to the bound of revision 1.2 (152,000). A miss fails the
+target unless ``signoff/pending`` holds a row with the key ``placed_cells_flat``, and such a row under a sum that
+meets the bound fails it too. These inputs were tried on the class summaries of release 1.0's layouts (163,374 flat)
+before the first build of revision 1.2; each failing case ended with exit status 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - input
+     - result
+   * - the summaries as they are, no pending row
+     - ``FAIL placed cells flat 163,374, over the bound of 152,000 by 11,374``
+   * - with a pending row ``placed_cells_flat``
+     - ``OPEN placed cells flat 163,374, over the bound of 152,000 by 11,374; pending: ...``, exit status 0
+   * - the same row under a bound of 170,000
+     - ``FAIL placed cells flat 163,374 meets its bound, so the pending row placed_cells_flat must go``
+   * - a partition summary that does not exist
+     - ``missing class summary ...: make cell-classes writes it``
+   * - the top's summary cut after 1,500 bytes
+     - ``... has no row 'placed cells without taps'``
