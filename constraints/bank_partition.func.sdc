@@ -1,4 +1,4 @@
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -41,14 +41,14 @@ set input_delay {
     req_row         600
     req_wdata       600
     rsp_pop         600
-    scan_in         250
-    scan_en         250
+    scan_in         209
+    scan_en         209
 }
 set output_delay {
     req_stall       800
     rsp_valid       700
     rsp_rdata       600
-    scan_out        250
+    scan_out        209
 }
 
 # minimum input budgets in ps, from the earliest flat arrivals at the pins (see the plan, partition port budgets)

@@ -1,4 +1,4 @@
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 create_clock -name cfg_clk -period 8000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -49,17 +49,17 @@ set control_outputs [get_ports {cfg_ack cfg_rdata}]
 set_output_delay {*}$cfg_outside -max 4000 $control_outputs
 set_output_delay {*}$cfg_outside -min 0 $control_outputs
 
-# scan ports, a quarter of their clock's period
+# scan ports, a quarter of their clock's period, rounded up
 # chain 7 holds the cfg_clk registers
 set cfg_scan_in [get_ports {scan_in[7]}]
 set core_scan_inputs [concat [get_ports scan_en] [delete_from_list [get_ports {scan_in[*]}] $cfg_scan_in]]
-set_input_delay {*}$core_outside -max 250 $core_scan_inputs
+set_input_delay {*}$core_outside -max 209 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_input_delay {*}$cfg_outside -max 2000 $cfg_scan_in
 set_input_delay {*}$cfg_outside -min 0 $cfg_scan_in
 set cfg_scan_out [get_ports {scan_out[7]}]
 set core_scan_outputs [delete_from_list [get_ports {scan_out[*]}] $cfg_scan_out]
-set_output_delay {*}$core_outside -max 250 $core_scan_outputs
+set_output_delay {*}$core_outside -max 209 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_output_delay {*}$cfg_outside -max 2000 $cfg_scan_out
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
@@ -67,7 +67,7 @@ set_output_delay {*}$cfg_outside -min 0 $cfg_scan_out
 # resets and clock crossings
 # the bound is one core_clk period, half of what a request level takes through its two synchronizer stages, so a
 # field launched beside the level has settled before the other side reads it
-set crossing_bound 1000
+set crossing_bound 833
 
 # both resets are asynchronous at the ports and go only into their synchronizers, so they get a bound instead of a
 # budget. The input delay of 0 only lets the timer start their paths.

@@ -24,6 +24,12 @@ top = "bank_partition_tb"
 files = ["tb/bank_partition_tb.sv"]
 plusargs = ["+test=fill", "+test=reset", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3"]
 
+# revision 1.3: the 1.2 GHz speed grade, core_clk at 833 ps in the functional mode (Tapaculo-RF design plan,
+# Revision 1.3)
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,6 +35,12 @@ lib = { slow = "build/flow/results/asap7/bank_partition/base/bank_partition_SS.l
 figure = "power_mw"
 max = 257.5
 
+# revision 1.3: the 1.2 GHz speed grade, core_clk at 833 ps in the functional mode (Tapaculo-RF design plan,
+# Revision 1.3)
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
