@@ -150,3 +150,24 @@ partition-arrivals:
 	cat $(FLAT_WORK)/arrivals_summary.txt; exit $$status
 
 .PHONY: flat-timing clock-report flat-timing-record partition-arrivals
+
+# failing and nearly failing setup ends of the flat design at SS in func, by path group
+PATHS_SLACK_PS ?= 20
+paths_report = $(FLAT_WORK)/paths_SS_func
+
+flat-paths: $(FLAT_MADE_INPUTS)
+	$(flat_inputs_check)
+	mkdir -p $(FLAT_WORK)
+	rm -f $(paths_report).tsv $(paths_report).pins.tsv $(paths_report).txt
+	FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=SS FLAT_MODE=func FLAT_LIBS="$$(cat $(FLAT_WORK)/libraries_SS.txt)" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	  PATHS_SLACK_PS=$(PATHS_SLACK_PS) PATHS_REPORT=$(paths_report) laypnr -exit scripts/flat_paths.tcl > $(paths_report).log 2>&1; status=$$?; \
+	$(call flat_warnings,$(paths_report)); \
+	grep -h '^Error' $(paths_report).log; test $$status -eq 0 || exit 1; \
+	python3 scripts/path_groups.py $(paths_report).tsv \
+	  --title "failing setup ends at SS in func by path group (written by make flat-paths)" > $(paths_report).txt \
+	  || exit 1; \
+	cat $(paths_report).txt; exit $$status
+
+.PHONY: flat-paths
