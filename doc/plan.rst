@@ -1285,3 +1285,81 @@ The closing build (run R28) holds 148,328 placed cells flat against the bound of
 Two further tries were not kept (run R27): a partition tree of BUFx6f and BUFx12f at a skew limit of 20 ps, and
 setup unchecked from ``scan_en`` during the partition's repair. Each gave more cells than the build without it and
 left the partition's hold at FF under the 6 ps that flat timing needs inside it.
+
+Revision 1.3: 1.2 GHz speed grade
+=================================
+
+Revision 1.3 runs ``core_clk`` at 833 ps (1.2 GHz, rounded down) in ``func`` at both levels, with the function of
+revision 1.2 unchanged cycle by cycle. ``cfg_clk`` stays at 8.0 ns, both clocks stay at 10 ns in ``shift``, and the
+top's port budgets stay those of the specification in ns, so that at 833 ps a request input has 358 ps inside the
+block, ``req_ready`` and the response 308 ps, ``pt_in_*`` 258 ps and ``pt_out_*`` 408 ps after the uncertainty. Scan
+ports take a quarter of the period (209 ps), and the crossing bound of the control port is one core period. The
+partition's port budgets are the project's own and are derived again (section Partition port budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - bound
+     - revision 1.2 (run R28)
+   * - ``core_clk`` period in ``func``, both levels (``period_ns`` goal)
+     - at most 0.833 ns
+     - 1.0 ns
+   * - flat setup at SS in ``func``, flat hold at SS and FF in both modes
+     - met at 833 ps
+     - +54.2 ps; +10.8 / +6.2 ps at 1,000 ps
+   * - workload power at TT at 1.2 GHz (``power_mw``)
+     - at most 257.5 mW
+     - 199.9 mW at 1.0 GHz
+   * - placed cells, flat (``make cell-classes``)
+     - at most 163,945
+     - 148,328
+   * - every other target of the specification and every sign-off check, both levels
+     - met
+     - met
+
+The same layout serves the 1.0 GHz grade, since a path within one clock that meets 833 ps meets 1,000 ps and hold
+does not depend on the period.
+
+Shortfall
+---------
+
+Run R30 timed revision 1.2's layouts at 833 ps. Flat, 3,150 setup ends miss at SS. The partition's own paths miss by
+up to 91.3 ps (the grant and write data into the SRAMs' inputs), 64.3 ps (the replay loop) and 45.8 ps (the queue
+head into the conflict compare), and its timing view gives a minimum period of 924 ps. At the top, the descriptor
+SRAM read misses the error status by 112.8 ps and the address stage by 63.3 ps, the response outputs miss by 74.2 ps,
+``xack`` misses ``req_ready`` by 58.7 ps and ``req_stall`` by 34.0 ps, the pass-through's first station by 59.0 ps
+and the arm crossing into the partitions' compare by 35.0 ps. Most of these paths were never worked on by the flow
+at 1,000 ps. The groups that cross the arm are structural: the control port's core side sits at the east end beside
+its cfg side, 250 um from ``req_ready`` and from the address stage.
+
+Fixes
+-----
+
+Each fix is judged at the clock tree or at global route against the group that it aims at, and in flat timing
+before the layout is routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - fix
+     - group
+     - expected gain
+   * - synthesis and both layouts at 833 ps, so that mapping and repair work at the real period
+     - the partition's grant, replay loop and compare paths; the top's response outputs, descriptor read into the
+       address stage, request inputs, pass-through and arm crossing
+     - each of these met, for about 1,500 more cells a partition and a higher SLVT share
+   * - the partition's port budgets derived again from the flat arrivals of R30 (section Partition port budgets)
+     - the arm crossing and the partition's input path into the compare, ``req_stall`` to ``req_ready``, the read
+       return, scan outputs
+     - the partition's repair works on its part of each crossing: the request pins at 520 ps instead of 600 ps,
+       ``req_stall`` leaving by 108 ps
+   * - the control port's core side placed at the west end of the arm (an inclusive region for its registers)
+     - ``xack`` to ``req_ready``, descriptor SRAM into the error status
+     - about 150 ps on each, the wire across the arm; the crossing from the cfg side grows by the same wire within its
+       833 ps bound
+   * - the partition's ``scan_out`` budget set so that the last link leaves by 250 ps
+     - scan outputs in ``func``
+     - the 24 ps shortfall, since the partition's part of the path took 259 ps with two slow buffers

@@ -342,6 +342,16 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 0
      - 30,087, 27,980
      - 5,393, 4,159
+   * - R30
+     - flat
+     - revision 1.2's layouts timed at 833 ps
+     - -112.8
+     - -146,684 (3,150 ends)
+     - -
+     - -
+     - -
+     - 148,328
+     - -
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
@@ -351,5 +361,5 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r16_top_sram_grid.rst``, R17 ``r17_clean_signoff.rst``, R18 ``r18_closing_signoff.rst``, R19 ``r19_release.rst``, R20
 ``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25
 ``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
-``r28_closing.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
+``r28_closing.rst``, R30 ``r30_period_shortfall.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
 ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the runs are in ``runs/images``.
