@@ -50,8 +50,9 @@ $(addprefix cell-classes-,$(SHARES_LEVELS)): cell-classes-%:
 	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --out $(SHARES_DIR)/cell_classes_$*.txt
 
 # The bound is on every placed cell of the flat block, the four partitions and the top, so that no buffer escapes it
-# by its class. A miss is open only while signoff/pending holds a row with the key placed_cells_flat.
-PLACED_CELLS_FLAT_MAX ?= 152000
+# by its class. A miss is open only while signoff/pending holds a row with the key placed_cells_flat. Revision 1.3
+# may spend on the 1.2 GHz grade at most the cells that revision 1.2 recovered, back to revision 1.1's count.
+PLACED_CELLS_FLAT_MAX ?= 163945
 
 cell-bound: $(addprefix cell-classes-,$(SHARES_LEVELS))
 	python3 scripts/cell_bound.py --partition $(SHARES_DIR)/cell_classes_bank_partition.txt \
