@@ -36,6 +36,9 @@ help:
 	@echo "make final-LEVEL     the level to GDS, with its final reports"
 	@echo "make equiv           equivalence of both levels' netlists with the RTL"
 	@echo "make function-LEVEL  the sign-off command's function checks of one level"
+	@echo "make bench-1000      the testbench at 1,000 ps, with no check skipped"
+	@echo "make control-ratio   the control port's edge rules at the core period against cfg_clk at 8.0 ns"
+	@echo "make sram-gate       the bank SRAM's clock gate against its chip enable"
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
 	@echo "make signoff         every level from a clean checkout to sign-off"
@@ -91,6 +94,25 @@ function-bank_partition:
 	signoff run signoff/bank_partition.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/function_bank_partition
 
+# tb/operand_store_tb.sv finds the core edge of a control access only when cfg_clk runs at 8 core periods, and at
+# any other period it skips two control checks. It therefore also runs at 1,000 ps, from a copy of the design
+# description, and fails on a skipped check.
+bench-1000:
+	python3 scripts/design_period.py designs/operand_store.json 1.0 build/bench_1000/operand_store.json
+	signoff run signoff/operand_store.toml -D description=build/bench_1000/operand_store.json --only design,bench \
+	  -j $(SIGNOFF_JOBS) --out build/signoff/bench_1000_operand_store
+	sh scripts/check_skips.sh build/signoff/bench_1000_operand_store/bench
+
+# the project's own testbenches
+CORE_PERIOD_NS := $(shell sed -n 's/.*"period_ns": \([0-9.]*\).*/\1/p' designs/operand_store.json | head -n 1)
+
+control-ratio:
+	scripts/own_bench.sh control_ratio_tb control_ratio_clear_race rtl +test=clear_race +period_ns=$(CORE_PERIOD_NS)
+	scripts/own_bench.sh control_ratio_tb control_ratio_counter_edge rtl +test=counter_edge +period_ns=$(CORE_PERIOD_NS)
+
+sram-gate:
+	scripts/own_bench.sh bank_sram_gate_tb sram_gate rtl
+
 early-bank_partition: def-bank_partition
 	signoff run signoff/bank_partition.toml --early $(call flow_results,bank_partition)/3_place.odb.def \
 	  -j $(SIGNOFF_JOBS) --out build/signoff/early_bank_partition
@@ -137,12 +159,12 @@ layout-checks:
 	  cell-classes-operand_store cell-bound
 
 # what CI runs on every landing
-CHECKS := signoff-lock cases-check xcheck function-operand_store function-bank_partition equiv \
-  place-check-bank_partition floorplan-check early-bank_partition early-operand_store
+CHECKS := signoff-lock cases-check xcheck control-ratio sram-gate function-operand_store function-bank_partition \
+  bench-1000 equiv place-check-bank_partition floorplan-check early-bank_partition early-operand_store
 
 test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock bench function-operand_store \
-  function-bank_partition early-bank_partition early-operand_store early floorplan-check test signoff \
-  layout-checks
+  function-bank_partition bench-1000 control-ratio sram-gate early-bank_partition early-operand_store early \
+  floorplan-check test signoff layout-checks

@@ -270,5 +270,6 @@ last column names the test or run and says whether it passes; the runs are recor
      - sign-off mutants on the folded and changed RTL (run R28): top 30 of 30 and 18 of 20 (the two survivors are
        release 1.0's FIFO full flags), partition 30 of 30 and 20 of 20 with a stuck test enable of an SRAM's clock
        gate set aside by the command; no survivor in new RTL, passes. A gate enable stuck at 1 changes power only,
-       so no functional test can catch it.
+       so no functional test can catch it. ``make sram-gate`` counts the SRAM's clock edges against its chip enable
+       instead, passes, and fails with the enable tied to 1 (``runs/control_checks.rst``).
 

@@ -1092,6 +1092,71 @@ The workload run prints two FIGURE lines, which sign-off reads as ``bench_access
        queues
      - at most 10
 
+Control checks at the core period
+---------------------------------
+
+The testbench takes the core period from ``+period_ns`` and runs ``cfg_clk`` at 8.0 ns. It finds the core edge at
+which a control access acts from the ``req_ready`` drop of a descriptor write raised at the same ``cfg_clk``
+phase, and that phase repeats every ``cfg_clk`` period only when the clocks are in an 8 to 1 ratio. At any other
+ratio it skips two checks, prints one line for each and still passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - run
+     - check skipped
+     - line printed
+   * - control
+     - a clear of the error status that meets a new error
+     - ``control: clear race skipped, clocks not in an 8 to 1 ratio``
+   * - counters
+     - the core edge of a counter read or load
+     - ``counters: access edge not calibrated, clocks not in an 8 to 1 ratio``
+
+The sign-off command runs the testbench at the first clock's period, which is 833 ps from revision 1.3 on (9.6
+to 1), so its bench, coverage and mutant runs skip both checks. Two checks of the project cover them instead.
+
+``make bench-1000`` runs every run of the testbench through the sign-off command at 1,000 ps, from a copy of the
+top's design description with only the core period changed. It fails when a run fails, when a run prints either
+line above, or when the counters run does not report its calibrated edge. The partition's configuration runs the
+same testbench on the same RTL with fewer runs, so the top's runs cover it.
+
+``make control-ratio`` runs the project's own testbench ``tests/benches/control_ratio_tb.sv`` at the core period
+of the design description against ``cfg_clk`` at 8.0 ns. Before each access the testbench stretches one low
+phase of ``cfg_clk``, so that the next rising edge comes a chosen time after a ``core_clk`` rising edge, and the
+access then runs at 8.0 ns. At each phase it first takes the edge p of a descriptor write from its ``req_ready``
+drop and then repeats each access at the same phase, since p depends on the phase and not on the address or the
+direction (*Operand store interface*, Request counters). Two runs take every phase from 0 to 832 ps in steps of
+1 ps, which are all the phases that the free-running clocks pass through in their beat of 833 ``cfg_clk``
+periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - checks at every phase
+   * - clear_race
+     - The error status holds an earlier error, and a write clears it at p. A request with error lanes accepted at
+       p - 3, which reaches its address stage at p - 1, must leave the status cleared, and one accepted at p - 2,
+       which reaches it at p, must be recorded and kept.
+   * - counter_edge
+     - The accepted-requests counter is loaded at p and then read at p, each with a request accepted at every edge
+       from p - 6 to p + 1. The testbench keeps both counters by the rule (an event at port edge e reaches its
+       counter at e + 3, a load at p comes before the event that reaches the counter at p, and a read returns the
+       count before p) and compares every read exactly. Half the loads are 0xFFFF_FFFD, so that the count
+       saturates within the burst.
+
+The same testbench is an extra bench of the top's sign-off configuration with 49 phases 17 ps apart, so that
+coverage and mutants count it while its runs stay short.
+
+``make sram-gate`` runs ``tests/benches/bank_sram_gate_tb.sv`` on the bank SRAM wrapper alone. Its inputs change
+50 ps after the rising edge, as they do from flops, and it counts the macro's clock edges in every cycle: one in a
+cycle with chip enable or scan enable, none in any other. It also checks the read data against a copy of the
+memory. The macro ignores a clock edge without chip enable, so a gate whose enable is stuck at 1 passes every
+functional run and is found only by this count.
+
 Revision 1.1: request counters
 ==============================
 

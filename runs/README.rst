@@ -361,5 +361,7 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r16_top_sram_grid.rst``, R17 ``r17_clean_signoff.rst``, R18 ``r18_closing_signoff.rst``, R19 ``r19_release.rst``, R20
 ``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25
 ``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
-``r28_closing.rst``, R30 ``r30_period_shortfall.rst``. The project's own checks on the routed layouts are recorded in ``scan_shift.rst``,
-``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``. Pictures of the runs are in ``runs/images``.
+``r28_closing.rst``, R30 ``r30_period_shortfall.rst``. The project's own checks on the routed layouts are recorded in
+``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``, and the control checks at the
+core period and the bank SRAM clock gate check in ``control_checks.rst``. Pictures of the runs are in
+``runs/images``.

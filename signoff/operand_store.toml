@@ -1,11 +1,23 @@
 include = "signoff/operand_store.limits.toml"
-design = "designs/operand_store.json"
+design = "$description"
 patience = 3
+
+# make bench-1000 runs the testbenches from a copy of the design description at another core period
+[vars]
+description = "designs/operand_store.json"
 
 [files]
 synth = "build/synth/operand_store/synth.v"
 def = "build/flow/results/asap7/operand_store/base/6_final.def"
 gds = "build/flow/results/asap7/operand_store/base/6_final.gds"
+
+# the control port's edge rules at the core period against cfg_clk at 8.0 ns, at 49 phases, which
+# tb/operand_store_tb.sv checks only with the clocks in an 8 to 1 ratio (Operand store interface, Error status and
+# Request counters)
+[[extra_bench]]
+top = "control_ratio_tb"
+files = ["tests/benches/control_ratio_tb.sv"]
+plusargs = ["+test=clear_race +phases=49", "+test=counter_edge +phases=49"]
 
 [[mode]]
 name = "func"
