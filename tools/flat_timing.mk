@@ -4,6 +4,7 @@ FLAT_WORK ?= build/flat_timing
 FLAT_THREADS ?= 4
 FLAT_CORNERS = SS FF
 FLAT_MODES = func shift
+FLAT_SDC_DIR ?= constraints
 CLOCK_INSERTION_LIMIT ?= 600
 CLOCK_SKEW_LIMIT ?= 100
 
@@ -55,7 +56,7 @@ $(FLAT_WORK)/estimate/operand_store.v: $(FLAT_ESTIMATE_ODB) $(FLAT_WORK)/librari
 # one session for each corner and mode
 flat_corner = $(word 1,$(subst -, ,$*))
 flat_mode = $(word 2,$(subst -, ,$*))
-flat_session = FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=$(flat_corner) FLAT_MODE=$(1) \
+flat_session = FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=$(flat_corner) FLAT_MODE=$(1) FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
   FLAT_LIBS="$$(cat $(FLAT_WORK)/libraries_$(flat_corner).txt)" \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF)
