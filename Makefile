@@ -17,6 +17,7 @@ include tools/handoff.mk
 include scripts/handoff.mk
 include scripts/pictures.mk
 include scripts/integration.mk
+include scripts/grade_1000.mk
 
 LEVELS := bank_partition operand_store
 RTL := rtl/operand_store_pkg.sv $(filter-out rtl/operand_store_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -48,6 +49,7 @@ help:
 	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, after make signoff"
 	@echo "make picture-gds     picture of the top's hand-off GDS in build/pictures, after make handoff"
 	@echo "make integration-figures  figures of the integration notes from the layouts, after make signoff"
+	@echo "make timing-1000     sign-off timing and flat timing of the final layouts with core_clk at 1,000 ps"
 	@echo "make ir-check        the top's static drop with the macros' current spread, after the top's sign-off run"
 
 # rtl

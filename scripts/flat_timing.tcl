@@ -86,7 +86,8 @@ foreach line [split $annotation \n] {
 # Port budgets follow the built tree, and the SDC sets the reference pin from every register of the flat design,
 # the partitions' too.
 set ::clock_tree_built 1
-source constraints/operand_store.$mode.sdc
+set constraints [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
+source [file join $constraints operand_store.$mode.sdc]
 set_propagated_clock [all_clocks]
 
 # The partition's constraints give its 256x64 SRAMs, which have a typical view only, the wider derate. The top's
@@ -144,6 +145,7 @@ lappend lines "top parasitics       [string map $here $::env(FLAT_TOP_SPEF)]"
 lappend lines "partition netlist    [string map $here $::env(FLAT_PARTITION_NETLIST)]"
 lappend lines "partition parasitics [string map $here $::env(FLAT_PARTITION_SPEF)], read under [join $partitions {, }]"
 lappend lines "libraries            [llength $libraries] files at $corner"
+lappend lines "constraints          [file join $constraints operand_store.$mode.sdc]"
 lappend lines "leaf cells           $leaf_cells"
 lappend lines "parasitics           [llength $unannotated] loaded drivers unannotated, [llength $partial] partly,\
   [llength $unloaded] drivers without loads left out"

@@ -280,7 +280,7 @@ class ConstraintReader:
         for command in ("create_clock", "set_clock_uncertainty", "set_case_analysis", "set_timing_derate",
                         "set_driving_cell", "set_load", "source", "at_mean_arrival", "get_ports", "get_clocks",
                         "all_clocks", "all_inputs", "all_outputs", "delete_from_list", "get_lib_cells",
-                        "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path"):
+                        "set_input_delay", "set_output_delay", "set_max_delay", "set_false_path", "get_full_name"):
             self.tcl.createcommand(command, self.guarded(getattr(self, "command_" + command)))
         for command in ("unknown", "exec", "open", "file"):
             self.tcl.createcommand(command, self.guarded(self.refuse))
@@ -364,6 +364,11 @@ class ConstraintReader:
         removed = set(self.tcl.splitlist(second))
         return tuple(name for name in self.tcl.splitlist(first) if name not in removed)
 
+    def command_get_full_name(self, name):
+        if name not in self.ports and name not in self.clocks:
+            raise InputError(f"get_full_name of {name}, which is no port or clock")
+        return name
+
     def command_get_lib_cells(self, *arguments):
         return tuple(self.words(arguments))
 
@@ -440,13 +445,28 @@ class ConstraintReader:
         need_file(path, "constraints")
         with open(path) as source:
             text = source.read()
+        self.path = path
         try:
-            self.tcl.eval(text)
+            self.tcl.call("eval", text)
         except tkinter.TclError as error:
-            where = re.search(r'\(file "[^"]*" line (\d+)\)|line (\d+)\)', self.tcl.eval("set ::errorInfo"))
-            line = f":{where.group(1) or where.group(2)}" if where else ""
+            # Each enclosing body counts its lines from the line that opens it, so the offsets add up.
+            offsets = re.findall(r'\("[^"]*" body line (\d+)\)', self.tcl.eval("set ::errorInfo"))
+            line = f":{1 + sum(int(offset) - 1 for offset in offsets)}" if offsets else ""
             raise InputError(f"{path}{line}: {self.error or error}")
         return self
+
+
+# The budgets are taken only from constraints that the sign-off run judged, so that they never stand beside figures
+# timed at another period.
+def check_constraints(run, mode, reader):
+    judged = {digest for path, digest in run["report"]["inputs"].items() if path.endswith(".sdc")}
+    if sha256(reader.path) in judged:
+        return
+    text = f"{reader.path}: not the {mode} constraints that the sign-off run {run['folder']} judged"
+    period = run["figures"].get("period_core_clk_ns")
+    if mode == "func" and period is not None and reader.clocks["core_clk"]["period"] != round(period * 1000, 3):
+        text += f" (core_clk at {reader.clocks['core_clk']['period']:g} ps here, {period * 1000:g} ps in the run)"
+    raise InputError(text)
 
 
 def read_limits(path):
@@ -750,6 +770,9 @@ def main():
     sdc_files = pairs(arguments.sdc, [f"{level}:{mode}" for level in LEVELS for mode in ("func", "shift")], "--sdc")
     constraints = {level: {mode: ConstraintReader(layouts[level]).read(sdc_files[f"{level}:{mode}"])
                            for mode in ("func", "shift")} for level in LEVELS}
+    for level in LEVELS:
+        for mode in ("func", "shift"):
+            check_constraints(runs[level], mode, constraints[level][mode])
     limits = {level: read_limits(path) for level, path in pairs(arguments.limits, LEVELS, "--limits").items()}
     clocks = {corner: read_clock_report(path, corner)
               for corner, path in pairs(arguments.clock_report, CORNERS, "--clock-report").items()}
@@ -779,8 +802,11 @@ def main():
                      f"``{shown(run['folder'])}``", f"{run['verdict']}, {scope}"])
     source_lines = table(rows, ["level", "layout", "SHA-256 of the layout", "sign-off run", "verdict"],
                          [14, 32, 14, 22, 18])
-    source_lines += [f"The clock tables come from the flat clock report (``scripts/clock_report.tcl``) on both "
-                     f"levels' final netlists and extracted parasitics, at SS and FF.", ""]
+    folders = sorted({os.path.dirname(shown(path)) or "." for path in sdc_files.values()})
+    source_lines += [f"The port budgets and crossing bounds come from the constraints in "
+                     f"{' and '.join(f'``{folder}/``' for folder in folders)}, which both runs judged. The clock "
+                     f"tables come from the flat clock report (``scripts/clock_report.tcl``) on both levels' final "
+                     f"netlists and extracted parasitics, at SS and FF.", ""]
     lines += part("sources", source_lines)
 
     # outline and pins
