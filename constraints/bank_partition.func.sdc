@@ -27,28 +27,29 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # port budgets in ps: an input arrives so long after the clock edge, an output must leave so long before the next one
-# the request comes from the dispatch register at the west end of the spine and spends most of the cycle on the way,
-# and the synchronized reset comes earlier to leave time for its tree inside the partition. req_stall leaves first,
-# because the stall OR at the centre also drives req_ready, which must reach the west edge by 500 ps. rsp_valid goes
-# to the merge AND at the centre and comes back as rsp_pop in the same cycle. The read data still has to cross the
-# spine to the response register.
+# The request comes from the dispatch register at the west end of the spine and crosses the arm. req_valid comes a
+# little earlier for the queue's clock gates, and the write data later, since it only enters registers. The
+# synchronized reset and rsp_pop come earlier. req_stall leaves first, because the stall OR at the centre also
+# drives req_ready, which must leave the west edge 500 ps before the next edge. rsp_valid goes to the merge AND at
+# the centre and comes back as rsp_pop in the same cycle. The read data still has to cross the spine to the
+# response register. scan_out leaves early, so that the top has the rest of the chain's last link to its port.
 set input_delay {
-    core_rst_n      500
-    req_valid       600
-    req_write       600
-    req_lane_mask   600
-    req_bank        600
-    req_row         600
-    req_wdata       600
-    rsp_pop         600
+    core_rst_n      420
+    req_valid       480
+    req_write       520
+    req_lane_mask   520
+    req_bank        520
+    req_row         520
+    req_wdata       580
+    rsp_pop         450
     scan_in         209
     scan_en         209
 }
 set output_delay {
-    req_stall       800
-    rsp_valid       700
-    rsp_rdata       600
-    scan_out        209
+    req_stall       700
+    rsp_valid       633
+    rsp_rdata       533
+    scan_out        558
 }
 
 # minimum input budgets in ps, from the earliest flat arrivals at the pins (see the plan, partition port budgets)

@@ -722,7 +722,17 @@ Each partition port has a budget inside the partition, counted from the mean clo
 the top owns the rest of the cycle. Two paths fix most of the split. Each is a one-cycle round trip from partition
 flops through the top to partition flops, through the stall OR or the merge AND at the crossing of the arms. The
 stall OR also drives ``req_ready``, which must leave the west edge 500 ps before the next edge, so ``req_stall``
-leaves its partition early.
+leaves its partition early. An output that must leave by t has an output delay of the period less t less the 25 ps
+of uncertainty.
+
+At 833 ps (revision 1.3) the budgets were taken again from the flat arrivals of run R30 at SS. There the request
+reached the farthest partition's ``req_row`` pins 538 ps after the mean clock arrival and its ``req_wdata`` pins
+605 ps after it, while the path from the pins into the conflict compare took 270 ps. The request pins get 520 ps,
+so that each side of the crossing gives up part of the shortfall, and the write data 580 ps, since it only enters
+registers. ``req_valid`` gets 480 ps, because it enables the queue's clock gates, whose clock runs ahead of their
+registers. ``req_stall`` left its port buffer 145 ps after the mean in R30 and missed ``req_ready`` by 34 ps, so it
+must leave by 108 ps. A chain's last link to the top's ``scan_out`` took 259 ps inside the partition, so
+``scan_out`` must leave by 250 ps.
 
 .. list-table::
    :header-rows: 1
@@ -731,27 +741,36 @@ leaves its partition early.
    * - port
      - budget
      - meaning
-   * - ``req_valid``, ``req_write``, ``req_lane_mask``, ``req_bank``, ``req_row``, ``req_wdata``
-     - in 600 ps
-     - arrive 600 ps after the edge, since the dispatch register at the west end launches them along the spine
+   * - ``req_lane_mask``, ``req_bank``, ``req_row``, ``req_write``
+     - in 520 ps
+     - arrive 520 ps after the edge, since the dispatch register at the west end launches them along the spine
+   * - ``req_valid``
+     - in 480 ps
+     - the dispatch valid, which enables the queue's clock gates
+   * - ``req_wdata``
+     - in 580 ps
+     - the write data, which enters the service register and the queue only
    * - ``rsp_pop``
-     - in 600 ps
+     - in 450 ps
      - the merge AND of the four ``rsp_valid`` flags
    * - ``core_rst_n``
-     - in 500 ps
+     - in 420 ps
      - the synchronized reset, which leaves time for the partition's reset tree
    * - ``req_stall``
-     - out 800 ps
-     - leaves by 200 ps, for the stall OR and ``req_ready``
-   * - ``rsp_valid``
      - out 700 ps
-     - leaves by 300 ps, for the merge AND
+     - leaves by 108 ps, for the stall OR and ``req_ready``
+   * - ``rsp_valid``
+     - out 633 ps
+     - leaves by 175 ps, for the merge AND
    * - ``rsp_rdata``
-     - out 600 ps
-     - leaves by 400 ps, for the OR merge along the spine into the response register
-   * - ``scan_in``, ``scan_en``, ``scan_out``
-     - 250 ps
+     - out 533 ps
+     - leaves by 275 ps, for the OR merge along the spine into the response register
+   * - ``scan_in``, ``scan_en``
+     - in 209 ps
      - a quarter of the functional period; in shift mode every port has 2,500 ps
+   * - ``scan_out``
+     - out 558 ps
+     - leaves by 250 ps, for the top's part of the chain's last link
 
 The partition builds its own clock tree and publishes its insertion delay in its timing views, whose clock tree
 path arcs the top's tree reads. The routed partition (run R5) has a mean insertion of 197 ps at the flops at SS and

@@ -31,7 +31,6 @@ FUNC_CHANGES = {
          "create_clock -name core_clk -period 1000 [get_ports core_clk]\n"),
         ("    scan_in         209\n", "    scan_in         250\n"),
         ("    scan_en         209\n", "    scan_en         250\n"),
-        ("    scan_out        209\n", "    scan_out        250\n"),
     ],
 }
 LEFT_BEHIND = re.compile(r"(?<![\w.])(833|209)(?![\w.])")
@@ -90,7 +89,12 @@ def design_description(level, out):
 def configuration(level, out):
     path = f"signoff/{level}.toml"
     text = read(path)
-    text = replace_once(text, f'design = "designs/{level}.json"\n', f'design = "{out}/{level}.json"\n', path)
+    # the top's configuration takes its design description from [vars], which make bench-1000 sets
+    if f'description = "designs/{level}.json"\n' in text:
+        text = replace_once(text, f'description = "designs/{level}.json"\n', f'description = "{out}/{level}.json"\n',
+                            path)
+    else:
+        text = replace_once(text, f'design = "designs/{level}.json"\n', f'design = "{out}/{level}.json"\n', path)
     for mode in MODES:
         text = replace_once(text, f'sdc = ["constraints/{level}.{mode}.sdc"]\n', f'sdc = ["{out}/{level}.{mode}.sdc"]\n',
                             path)
