@@ -25,26 +25,13 @@ module pass_through
   end
 
   // first station
-  gated_register #(
-    .WIDTH (TAG_BITS)
-  ) u_first_tag (
-    .clk      (core_clk),
-    .enable   (pt_in_valid),
-    .scan_en  (scan_en),
-    .data_in  (pt_in_tag),
-    .data_out (first_tag)
-  );
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_first
-    gated_register #(
-      .WIDTH (WORD_BITS)
-    ) u_data (
-      .clk      (core_clk),
-      .enable   (pt_in_valid),
-      .scan_en  (scan_en),
-      .data_in  (pt_in_data[group*WORD_BITS +: WORD_BITS]),
-      .data_out (first_data[group*WORD_BITS +: WORD_BITS])
-    );
+  // Its registers take the load enable as a data select, not a clock gate: pt_in_valid comes straight from the port,
+  // and a gate's enable would have to settle ahead of the gate's early clock, which 833 ps leaves no room for.
+  always_ff @(posedge core_clk) begin
+    if (pt_in_valid) begin
+      first_tag <= pt_in_tag;
+      first_data <= pt_in_data;
+    end
   end
 
   // second station
