@@ -7,3 +7,6 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/tools/layout_operand_store.tcl
 # file itself, ahead of its repair, and global route takes it as its first hook.
 export HOLD_REPAIR_TCL = $(PROJECT_ROOT)/tools/layout_operand_store_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(HOLD_REPAIR_TCL)
+
+# Setup repair goes on past the worst end and closes the ends within reach.
+export PNR_CLOSE_REACHABLE = 1

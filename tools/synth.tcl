@@ -63,6 +63,13 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
 
+# The top is mapped with 60 ps more setup uncertainty than the SDC gives. Its descriptor read into the error status
+# crosses the arm at the layout's clock arrivals, and at the SDC's own margin the mapper left it a ripple compare
+# 65 ps slower, for 17 fewer cells.
+if {$top eq "operand_store"} {
+    set_clock_uncertainty -setup 85 [get_clocks core_clk]
+}
+
 # port budgets count from the registers' mean clock arrival, so the tree's depth is charged only behind clock gates
 set_clock_latency 1 [all_clocks]
 
