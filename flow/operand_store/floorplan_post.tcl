@@ -71,3 +71,30 @@ if {$split != 1024} {
   error "expected to split 1024 response merges, split $split"
 }
 puts "response merge: $split OR4 split into an east OR2 and an OR3"
+
+# control port handshake beside req_ready
+# req_ready must leave the west edge within its budget, and the acknowledge and the synchronized request drive it
+# through the descriptor-write decode. Placed freely, these flops went to the east end beside the cfg side, 280 um
+# from req_ready. The region holds only these three flops, west of the middle of the arm and clear of the
+# descriptor SRAMs' pins, so the logic that they drive follows them. The request enters the synchronizer across
+# the arm, within the crossing's bound.
+set core [$block getCoreArea]
+set arm_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set handshake_region [odb::dbRegion_create $block control_handshake]
+odb::dbBox_create $handshake_region [expr {[$core xMin] + [ord::microns_to_dbu 60]}] \
+  [expr {$arm_middle - [ord::microns_to_dbu 10]}] [expr {[$core xMin] + [ord::microns_to_dbu 110]}] \
+  [expr {$arm_middle + [ord::microns_to_dbu 10]}]
+$handshake_region setRegionType INCLUSIVE
+set handshake_group [odb::dbGroup_create $handshake_region control_handshake]
+set handshake_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_control_core.xack$*} $name] || [string match u_control_core.u_xreq_sync.stage* $name]} {
+    $handshake_group addInst $inst
+    lappend handshake_flops $name
+  }
+}
+if {[llength $handshake_flops] != 3} {
+  error "expected xack and two synchronizer stages, found: $handshake_flops"
+}
+puts "control port handshake: [join $handshake_flops {, }] in the west region"
