@@ -47,7 +47,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # resets and clock crossings
 # the bound is one period of the shift clocks. With scan_en held every register of a crossing loads from its chain,
 # so the crossing paths left end at ports (req_ready through the descriptor write decode), whose budget takes a
-# quarter of the period. The functional mode's 1 ns bound left them 1.8 ns short of that budget.
+# quarter of the period. The functional mode's bound of one core period left them 1.8 ns short of that budget.
 set crossing_bound 10000
 
 # both resets are asynchronous at the ports and go only into their synchronizers, so they get a bound instead of a
