@@ -264,9 +264,9 @@ Pass-through
 The 256-bit result bus with its valid and 8-bit tag crosses south to north through two stations of top-level flops
 at the crossing of the arms. The stations have no reset, their valid flops are not clock-gated, and their data and
 tag flops load only with a valid transfer. The delay is two cycles through any reset. The second station's data and
-tag flops are clock-gated by the first station's valid flop. The first station's take ``pt_in_valid`` as a load
-enable on their data inputs (revision 1.3), since at 833 ps a clock gate's enable, straight from the port, could not
-settle ahead of the gate's clock.
+tag flops are clock-gated by the first station's valid flop. The first station's are gated by ``pt_in_valid`` a byte at
+a time (revision 1.3), so that each gate drives its eight registers with no buffer between and its clock comes late
+enough for an enable that comes straight from the port at 833 ps.
 
 Resets
 ------

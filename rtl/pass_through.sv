@@ -25,13 +25,29 @@ module pass_through
   end
 
   // first station
-  // Its registers take the load enable as a data select, not a clock gate: pt_in_valid comes straight from the port,
-  // and a gate's enable would have to settle ahead of the gate's early clock, which 833 ps leaves no room for.
-  always_ff @(posedge core_clk) begin
-    if (pt_in_valid) begin
-      first_tag <= pt_in_tag;
-      first_data <= pt_in_data;
-    end
+  // pt_in_valid comes straight from its port, and a gate's enable must settle ahead of the gate's clock, which runs
+  // ahead of the registers by the tree behind the gate. The data is therefore gated a byte at a time, so that each
+  // gate drives its registers with no buffer between and its clock comes late enough at 833 ps.
+  gated_register #(
+    .WIDTH (TAG_BITS)
+  ) u_first_tag (
+    .clk      (core_clk),
+    .enable   (pt_in_valid),
+    .scan_en  (scan_en),
+    .data_in  (pt_in_tag),
+    .data_out (first_tag)
+  );
+
+  for (genvar slice = 0; slice < PT_DATA_BITS / 8; slice++) begin : g_first
+    gated_register #(
+      .WIDTH (8)
+    ) u_data (
+      .clk      (core_clk),
+      .enable   (pt_in_valid),
+      .scan_en  (scan_en),
+      .data_in  (pt_in_data[slice*8 +: 8]),
+      .data_out (first_data[slice*8 +: 8])
+    );
   end
 
   // second station
