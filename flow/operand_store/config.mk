@@ -89,6 +89,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/eco.tcl
 export ECO_HOLD_SLACK_MARGIN = 8
+# Setup keeps a margin there too. Without one, hold padding on the pass-through inputs took their setup slack to
+# +0.1 ps at SS, since the repair pads hold until setup has nothing left.
+export ECO_SETUP_SLACK_MARGIN = 8
 
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

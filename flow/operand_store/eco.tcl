@@ -73,6 +73,7 @@ global_route -start_incremental
 # for both corners. That put one control input 0.2 ps short of hold at sign-off where the flow saw +3.1 ps, so
 # the routed database is repaired to a wider margin.
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper
 detailed_placement
