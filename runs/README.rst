@@ -352,6 +352,16 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 148,328
      - -
+   * - R31
+     - both
+     - builds of revision 1.3, to GDS (T10, committed)
+     - +13.5, +3.5
+     - 0
+     - +5.7, +2.5
+     - -
+     - -
+     - 30,768, 29,525
+     - 5,533, 4,294
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
@@ -361,7 +371,8 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r16_top_sram_grid.rst``, R17 ``r17_clean_signoff.rst``, R18 ``r18_closing_signoff.rst``, R19 ``r19_release.rst``, R20
 ``r20_top_grid_at_pins.rst``, R21 ``r21_closing_signoff.rst``, R22 ``r22_release.rst``, R23 ``r23_counters_eco.rst``, R24 and R25
 ``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
-``r28_closing.rst``, R30 ``r30_period_shortfall.rst``. The project's own checks on the routed layouts are recorded in
+``r28_closing.rst``, R30 ``r30_period_shortfall.rst``, R31
+``r31_speed_grade_builds.rst``. The project's own checks on the routed layouts are recorded in
 ``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``, and the control checks at the
 core period and the bank SRAM clock gate check in ``control_checks.rst``. Pictures of the runs are in
 ``runs/images``.
