@@ -9,7 +9,9 @@ of a proposed change that asserted each reset asynchronously through a synchroni
 asynchronous set and reset. The review found the change unsafe (T2, T3), so it was withdrawn and the RTL checks wait
 for reset instead (see the plan, section Resets). E1 to E6 come from a review of revision 1.1, which adds the
 request counters as a functional ECO, against the requirements and the released specification. P1 to P6 come from a
-review of the plan's section Revision 1.2, which recovers area and power, against the requirements and the plan. The
+review of the plan's section Revision 1.2, which recovers area and power, against the requirements and the plan. G1
+to G5 come from a review of the plan's section Revision 1.3, the 1.2 GHz speed grade, hunting failures at 1.2 GHz,
+at mode changes and crossings, and against the budgets. The
 last column names the test or run and says whether it passes; the runs are recorded in ``runs/``.
 
 .. list-table::
@@ -272,4 +274,43 @@ last column names the test or run and says whether it passes; the runs are recor
        gate set aside by the command; no survivor in new RTL, passes. A gate enable stuck at 1 changes power only,
        so no functional test can catch it. ``make sram-gate`` counts the SRAM's clock edges against its chip enable
        instead, passes, and fails with the enable tied to 1 (``runs/control_checks.rst``).
-
+   * - G1
+     - At 833 ps the locked testbench skips two control-port checks and still passes. Its ``cfg_clk`` runs at 8.0 ns
+       and the core period comes from its plus-argument, so the clocks run 9.6 to 1, and the error-status clear race
+       and the counters' access-edge calibration, which need an 8 to 1 ratio, print a skip line and return.
+       Coverage and mutants are then taken without them.
+     - high
+     - The locked testbench also runs in full at 1,000 ps in the test command, and a testbench of the project's own
+       checks both rules at 833 ps against 8.0 ns. The skip in the sign-off runs is written down with its reason
+       (the plan, section Verification).
+     - ``make bench-1000`` (11 runs, none skipped) and ``make control-ratio`` (every phase, 1,666 checks a run), each
+       seen to fail on a broken RTL copy (``runs/control_checks.rst``), pass
+   * - G2
+     - The replay-loop item named a loop that revision 1.2 no longer has. The arbiter stores each lane pair's row
+       and bank match when its service register loads, and a request that enters a free service register from the
+       arm is compared from the input pins, which is the partition's worst path at 1,000 ps.
+     - high
+     - The loop is named as it is, and the pin-to-flag compare belongs to the arm crossing group. The compare stays
+       in the partition.
+     - the timing of revision 1.2's layouts at 833 ps by path group (run R30) and the partition's budgets taken from
+       it; the partition's own paths close in its repair at 833 ps (run R31), passes
+   * - G3
+     - The descriptor SRAM's delay was quoted as 218 ps with its derate. 218 ps is the Liberty value and 240 ps the
+       derated one.
+     - low
+     - Figure corrected.
+     - -
+   * - G4
+     - Useful skew was bounded by insertion alone. The specification also bounds skew at 100 ps across partitions,
+       top flops, stations and macros, and the sign-off command holds registers on port paths within its window
+       around the mean.
+     - medium
+     - The rule names all three bounds. The descriptor SRAMs, clocked two or three levels up the tree, spread the
+       sinks over 146.2 and 126.7 ps and were put back one level up (run R31).
+     - ``make clock-report`` and the sign-off clock check on the closing build
+   * - G5
+     - The control port's crossing into ``req_ready`` was missing from the groups. The SDC bounds the path from the
+       ``cfg_clk`` field registers through the descriptor-write decode to ``req_ready`` by one core period.
+     - medium
+     - Added to the groups to examine first. On revision 1.2's layouts at 833 ps it had +12.6 ps flat.
+     - the timing of revision 1.2's layouts at 833 ps (run R30); sign-off timing on the closing build

@@ -9,7 +9,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` and fails if an input is missing. Both
-levels are taken from the layouts of the revision that the checkout builds (revision 1.2 on main; revisions 1.1 and
+levels are taken from the layouts of the revision that the checkout builds (revision 1.3 on main; revisions 1.2, 1.1 and
 1.0 from their release commits), from the final layouts that ``make signoff`` builds. Nothing of it is committed.
 Each level's folder holds the files below, where ``LEVEL`` is ``bank_partition`` or ``operand_store``, ``CORNER`` is ``SS``, ``TT`` or ``FF`` and
 ``MODE`` is ``func`` or ``shift``. ``build/handoff/manifest.txt`` gives the size, SHA-256 and revision
@@ -281,9 +281,9 @@ uncertainty of 25 ps for setup and 8 ps for hold. TT serves the power figures.
 Clocks and modes
 ================
 
-``core_clk`` (1.0 ns) and ``cfg_clk`` (8.0 ns) are asynchronous to each other, and both must run during a reset. In
-the functional mode ``func`` the scan enable ``scan_en`` is held at 0. In the scan shift mode ``shift`` it is held
-at 1 and both clocks run at 10 ns.
+``core_clk`` (833 ps, or 1.0 ns for the 1.0 GHz grade) and ``cfg_clk`` (8.0 ns) are asynchronous to each other,
+and both must run during a reset. In the functional mode ``func`` the scan enable ``scan_en`` is held at 0. In the
+scan shift mode ``shift`` it is held at 1 and both clocks run at 10 ns.
 
 ``core_clk`` enters at its pin on the east edge. The top's tree drives the top's flops, the pass-through stations,
 the descriptor SRAMs and the four partitions' clock pins, behind each of which the partition's own tree drives its

@@ -27,7 +27,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz (833 ps); the layout also serves 1.0 GHz
    * - ``cfg_clk``
      - in
      - 1

@@ -3,7 +3,7 @@ Tapaculo-RF design plan
 =========================
 
 Tapaculo-RF is the register and shared-memory operand store of one accelerator compute core, built in ASAP7 for
-1.0 GHz. It holds 64 KB as 8,192 words of 64 bits in 32 SRAMs of 256 x 64 bits (``fakeram_256x64``), grouped as 16
+1.2 GHz (833 ps, revision 1.3), and the same layout serves 1.0 GHz. It holds 64 KB as 8,192 words of 64 bits in 32 SRAMs of 256 x 64 bits (``fakeram_256x64``), grouped as 16
 banks of 512 words in four identical bank partitions. It accepts one 16-lane request per cycle and returns 16 x 64
 bits with the request's tag. The top level holds the request pipeline, two descriptor SRAMs of 64 x 28 bits
 (``fakeram7_64x28``) for 128 warps, the response merge, a control port on its own clock and the tensor engine's
@@ -649,7 +649,8 @@ Timing budgets
 ==============
 
 Port budgets in ``func`` are counted from the mean clock arrival, with a minimum delay of 0. The internal share is
-what is left of the period after the budget and the 25 ps setup uncertainty.
+what is left of the period after the budget and the 25 ps setup uncertainty, given here at 833 ps (revision 1.3)
+and at 1,000 ps.
 
 .. list-table::
    :header-rows: 1
@@ -665,22 +666,22 @@ what is left of the period after the budget and the 25 ps setup uncertainty.
      - in
      - ``core_clk``
      - 450 ps
-     - 525 ps
+     - 358 ps (525 ps)
    * - ``req_ready``, ``rsp_valid``, ``rsp_tag``, ``rsp_rdata``
      - out
      - ``core_clk``
      - 500 ps
-     - 475 ps
+     - 308 ps (475 ps)
    * - ``pt_in_valid``, ``pt_in_tag``, ``pt_in_data``
      - in
      - ``core_clk``
      - 550 ps
-     - 425 ps
+     - 258 ps (425 ps)
    * - ``pt_out_valid``, ``pt_out_tag``, ``pt_out_data``
      - out
      - ``core_clk``
      - 400 ps
-     - 575 ps
+     - 408 ps (575 ps)
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - ``cfg_clk``
@@ -1450,3 +1451,37 @@ before the layout is routed.
    * - the partition's ``scan_out`` budget set so that the last link leaves by 250 ps
      - scan outputs in ``func``
      - the 24 ps shortfall, since the partition's part of the path took 259 ps with two slow buffers
+
+As built
+--------
+
+Run R31 built the fixes one at a time. The first three fixes above served as planned, and the partition closed its
+own paths at 833 ps. The region for the whole core side of the control port did not: at the west end it overflowed
+global routing at the descriptor SRAMs' pins, and in the west half of the arm the tree builder clocked its
+registers 55 ps late. What was built instead, with the group that each change serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 30 32
+
+   * - change
+     - group
+     - effect in run R31
+   * - the top synthesized with 85 ps of setup uncertainty instead of the SDC's 25 ps
+     - descriptor SRAM read into the error status
+     - the compare mapped 65 ps faster by synthesis's estimate, 17 more cells; the error status met in flat timing
+   * - a region for ``xack`` and the two stages of the request synchronizer, 60 to 110 um from the west edge
+     - control port to ``req_ready``
+     - met in flat timing, where it missed by 39.7 ps with the flops at the east end
+   * - the first pass-through station gated a byte at a time (RTL), 33 gates of eight registers
+     - ``pt_in_valid`` into the first station's gate enables
+     - over 100 ps to spare, where gates of 64 registers missed by 3.3 ps
+   * - 8 ps of setup kept by the top's routed-database repair while it pads hold
+     - the first station's data inputs
+     - +3.5 ps of setup at SS where the padding had left +0.1 ps
+   * - setup repair that goes on past the worst end to the ends within reach (the router's setting)
+     - every group of the top
+     - the small misses left behind the worst end close in the same step
+
+The descriptor SRAMs stay clocked one level above their leaf, as in revision 1.2, because two or three levels
+spread the sinks beyond the 100 ps skew limit (design review, G4).
