@@ -41,22 +41,22 @@ reason = "scan flops are swapped in and stitched by the layout scripts; the RTL 
 [[timing.port]]
 name = "req_wdata"
 modes = ["func"]
-input_ns = [0.008, 0.6]
+input_ns = [0.008, 0.58]
 
 [[timing.port]]
 name = "req_row"
 modes = ["func"]
-input_ns = [0.009, 0.6]
+input_ns = [0.009, 0.52]
 
 [[timing.port]]
 name = "req_bank"
 modes = ["func"]
-input_ns = [0.025, 0.6]
+input_ns = [0.025, 0.52]
 
 [[timing.port]]
 name = "req_lane_mask"
 modes = ["func"]
-input_ns = [0.006, 0.6]
+input_ns = [0.006, 0.52]
 
 [[timing.port]]
 name = "req_wdata"
@@ -84,30 +84,35 @@ modes = ["shift"]
 input_pct = [0.19, 25.0]
 
 [[timing.port]]
+name = "req_valid"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.8]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = "rsp_pop"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "rsp_valid"
 modes = ["func"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 0.633]
 
 [[timing.port]]
 name = "rsp_rdata"
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.533]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.019, 0.5]
+input_ns = [0.019, 0.42]
 
 [[timing.port]]
 name = "scan_*"
