@@ -94,10 +94,17 @@ proc chain_order {stripe band_width} {
     }
   }
 
-  # A chain never ends on the first stage of a synchronizer.
-  if {[string match {*.stage1$*} [[lindex $order end] getName]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  # A chain never ends on the first stage of a synchronizer. The last flop that is none moves to the end, since the
+  # reset synchronizers' first stages can stand side by side at a chain's end.
+  for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match {*.stage1$*} [[lindex $order $last] getName]]} {
+      break
+    }
   }
+  if {$last < 0} {
+    error "a chain of synchronizer first stages alone"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
   return $order
 }
 
