@@ -307,10 +307,12 @@ last column names the test or run and says whether it passes; the runs are recor
      - medium
      - The rule names all three bounds. The descriptor SRAMs, clocked two or three levels up the tree, spread the
        sinks over 146.2 and 126.7 ps and were put back one level up (run R31).
-     - ``make clock-report`` and the sign-off clock check on the closing build
+     - ``make clock-report`` on the closing build: skew 69.3 ps at SS and 38.6 ps at FF flat, insertion 449.4 ps;
+       the sign-off clock check of the top, 16 of 16 items (run R32), passes
    * - G5
      - The control port's crossing into ``req_ready`` was missing from the groups. The SDC bounds the path from the
        ``cfg_clk`` field registers through the descriptor-write decode to ``req_ready`` by one core period.
      - medium
      - Added to the groups to examine first. On revision 1.2's layouts at 833 ps it had +12.6 ps flat.
-     - the timing of revision 1.2's layouts at 833 ps (run R30); sign-off timing on the closing build
+     - the timing of revision 1.2's layouts at 833 ps (run R30); sign-off timing on the closing build, where the
+       top's worst setup path is elsewhere (+3.8 ps at SS, run R32), passes

@@ -63,7 +63,19 @@ A run fails on any of the following:
 Results
 -------
 
-The files in ``runs/flat_timing/`` are those of the closing run R21 (commit 480162d), whose summary is:
+The files in ``runs/flat_timing/`` are those of revision 1.3's closing build (run R32, commit 24a74b5), with
+``core_clk`` at 833 ps, whose summary is:
+
+.. code-block:: text
+
+   corner  mode   setup_wns  hold_wns  edge_setup  inside_setup  edge_hold  inside_hold  result
+   SS      func        9.47      6.37       46.11         35.43      61.94        19.17  pass
+   SS      shift    6916.60      6.37     6930.15       9202.43      61.94        19.17  pass
+   FF      func      114.97      4.47      139.14        294.53      32.63         5.75  pass
+   FF      shift    7180.78      4.47     7180.78       9461.53      32.63         5.75  pass
+   core_clk insertion 449.4 ps (SS), 258.8 ps (FF); skew 69.3 ps (SS), 38.6 ps (FF)
+
+Release 1.0's closing run R21 (commit 480162d) had, at 1,000 ps:
 
 .. code-block:: text
 
@@ -74,7 +86,7 @@ The files in ``runs/flat_timing/`` are those of the closing run R21 (commit 4801
    FF      shift    7164.54      6.04     7164.54       9431.16      45.46         6.04  pass
    core_clk insertion 471.3 ps (SS), 270.1 ps (FF); skew 51.8 ps (SS), 28.4 ps (FF)
 
-The tables below are of the first whole run, on the top's final database written at 12:08 (netlist ``5cc6226991a7``, SPEF
+The tables below are of release 1.0's first whole run, on the top's final database written at 12:08 (netlist ``5cc6226991a7``, SPEF
 ``42bcd63b8d81``, the first 12 hex digits of their SHA-256) and the signed-off partition (netlist
 ``94758c688d2f``, SPEF ``3885bd8faeb4``). Slack is in ps. "Edge" paths pass a partition's pins, and "inside" paths
 stay within one partition.
