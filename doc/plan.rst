@@ -67,6 +67,10 @@ Revision 1.2 (section Revision 1.2) has revision 1.1's function in its sources a
 levels in the same outlines. Its closing build (runs R28 and R29, commit 8fae1fa) passes sign-off and the release
 bars at both levels and meets the revision's bounds on placed cells and power.
 
+Revision 1.3 (section Revision 1.3) is the 1.2 GHz speed grade of revision 1.2's function, in the same outlines.
+Its closing build (runs R32 and R33, commit 24a74b5) passes sign-off at both levels at 833 ps, meets the revision's bounds on cells
+and power, and passes every timing check at 1,000 ps as well.
+
 Levels and names
 ================
 
@@ -380,8 +384,9 @@ Placed cells
 
 The first estimate of 26,000 cells a partition and 17,000 at the top, about 121,000 placed, counted the cells of the
 function. The layout adds buffers for the clock trees, the ports, hold and the long wires of the arm. The table
-gives every placed cell by class in the final layouts of revision 1.2's closing build (run R28), as ``make
-cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros are not counted.
+gives every placed cell by class in the final layouts of revision 1.3's closing build (run R32), as ``make
+cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros are not counted. Revision 1.2's
+figures are in section Revision 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -393,24 +398,24 @@ cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros ar
      - flat, cells
      - share of flat
    * - logic from synthesis
-     - 13,596 (1,532.0)
-     - 8,434 (624.4)
-     - 62,818
-     - 42.4%
+     - 11,644 (1,389.5)
+     - 8,676 (649.9)
+     - 55,252
+     - 36.2%
    * - logic made by the flow (rebuilt cones, split merge)
-     - 1,459 (174.9)
-     - 1,028 (138.4)
-     - 6,864
-     - 4.6%
+     - 3,468 (420.0)
+     - 1,026 (139.8)
+     - 14,898
+     - 9.8%
    * - scan flops
-     - 8,191 (2,997.7)
-     - 5,816 (2,125.2)
+     - 8,191 (3,001.6)
+     - 5,816 (2,128.9)
      - 38,580
-     - 26.0%
+     - 25.3%
    * - clock gates
      - 123 (34.1)
-     - 89 (24.7)
-     - 581
+     - 117 (32.4)
+     - 609
      - 0.4%
    * - tie cells
      - 0
@@ -418,55 +423,53 @@ cell-classes`` counts them. Tap and row-end cells, fillers, decaps and macros ar
      - 0
      - 0.0%
    * - clock tree buffers
-     - 584 (153.3)
-     - 270 (59.4)
-     - 2,606
-     - 1.8%
+     - 497 (130.4)
+     - 381 (74.7)
+     - 2,369
+     - 1.6%
    * - port buffers
-     - 2,254 (175.1)
-     - 2,630 (178.2)
-     - 11,646
-     - 7.9%
+     - 2,248 (179.5)
+     - 2,500 (165.1)
+     - 11,492
+     - 7.5%
    * - hold buffers
-     - 990 (77.8)
-     - 2,776 (219.4)
-     - 6,736
-     - 4.5%
+     - 1,421 (109.8)
+     - 3,528 (268.4)
+     - 9,212
+     - 6.0%
    * - setup repair buffers
-     - 2,869 (246.7)
-     - 2,001 (134.8)
-     - 13,477
-     - 9.1%
+     - 3,166 (266.7)
+     - 2,490 (181.2)
+     - 15,154
+     - 9.9%
    * - planned arm repeaters
      - 0
-     - 3,980 (572.0)
-     - 3,980
+     - 4,094 (588.3)
+     - 4,094
      - 2.7%
    * - slew and load repair buffers
-     - 21 (1.8)
-     - 956 (82.2)
-     - 1,040
+     - 10 (1.0)
+     - 1,038 (92.0)
+     - 1,078
      - 0.7%
    * - placed cells
-     - 30,087 (5,393.3)
-     - 27,980 (4,158.7)
-     - 148,328
+     - 30,768 (5,532.6)
+     - 29,666 (4,320.7)
+     - 152,738
      - 100%
    * - tap and row-end cells, not counted
      - 1,195 (34.8)
      - 4,703 (137.1)
-     - 9,483
-     -
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
 Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
-into an OR2 and an OR3. The first five classes of the table are the function. They hold 23,369 cells in the
-partition and 15,367 at the top, against 23,072 and 14,541 synthesized, and 108,843 flat, which is 12,157 fewer
+into an OR2 and an OR3. The first five classes of the table are the function. They hold 23,426 cells in the
+partition and 15,635 at the top, against 22,528 and 14,797 synthesized, and 109,339 flat, which is 11,661 fewer
 than the estimate.
 
-The other classes are the 39,485 buffers of the layout (27% of the placed cells), for which the estimate had no
-allowance. Release 1.0 (run R21) had 53,609 of them in 163,374 cells, and revision 1.1 163,945 cells in all. The
-plan's section Revision 1.2 gives the causes and the fixes.
+The other classes are the 43,399 buffers of the layout (28% of the placed cells), for which the estimate had no
+allowance. Release 1.0 (run R21) had 53,609 of them in 163,374 cells, revision 1.1 163,945 cells in all and
+revision 1.2 148,328 (run R28). The plan's sections Revision 1.2 and Revision 1.3 give the causes and the fixes.
 
 * Hold buffers repair hold at FF, at the ends that miss only, with a repair of the routed database for what
   extraction moves. The partition's sit mostly behind its inputs, whose minimum budgets follow the flat arrivals
@@ -477,8 +480,8 @@ plan's section Revision 1.2 gives the causes and the fixes.
   with one branch point, at most 150 um a segment, to the facing pins of NW and SW and those of NE and SE, which lie
   at the mirrored position, and the merged read data crosses from the OR2 of the east pair to their OR3 the same
   way. In release 1.0 each request tree carried 5.2 cells, 3.8 of them setup repair buffers placed by timing-driven
-  placement while the cells were still heaped (run R27). The request must arrive at the partition pins 600 ps after
-  the clock, which leaves about 500 ps from the dispatch flop's clock.
+  placement while the cells were still heaped (run R27). At 833 ps the request must arrive at the partition pins
+  520 ps after the clock (section Partition port budgets).
 * Port buffers isolate every signal port of both levels, so that the partition's timing views and the top's port
   budgets hold whatever drives and loads them.
 * Clock tree buffers and slew and load repair buffers are few.
@@ -1485,3 +1488,38 @@ registers 55 ps late. What was built instead, with the group that each change se
 
 The descriptor SRAMs stay clocked one level above their leaf, as in revision 1.2, because two or three levels
 spread the sinks beyond the 100 ps skew limit (design review, G4).
+
+Results
+-------
+
+The closing build (run R32) runs ``core_clk`` at 833 ps at both levels. The partition has +23.5 ps of setup at SS
+and +3.0 ps of hold at SS (+4.3 ps at FF), the top +3.8 ps and +6.6 ps, and flat timing +9.5 ps of setup at SS with
++6.4 and +4.5 ps of hold at SS and FF, +5.8 ps at FF inside a partition. The flat count is 152,738 placed cells
+against the bound of 163,945, and the workload power at 1.2 GHz is 216.9 mW against 257.5 mW. The same layouts
+at 1,000 ps have +190.6 ps (partition), +170.8 ps (top) and +176.5 ps (flat) of setup at SS, with the same hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - group of run R30
+     - fix
+     - closing build
+   * - grant into the bank SRAMs, replay loop, queue head into the compare (partition)
+     - synthesis and layout at 833 ps
+     - met inside the partition: +35.4 ps at SS flat, +23.5 ps at its own ports
+   * - descriptor SRAM read into the error status
+     - synthesis margin of 60 ps at the top
+     - met, above the worst path
+   * - control port to ``req_ready``; ``req_stall`` to ``req_ready``
+     - handshake region; partition budgets
+     - met, above the worst path
+   * - response outputs, scan outputs, request inputs, arm crossing, read return
+     - synthesis and layout at 833 ps; partition budgets
+     - met, above the worst path
+   * - pass-through first station
+     - gates of eight registers (RTL); setup kept and hold padded in the routed repair
+     - the worst path of the top: +3.8 ps of setup at SS, +6.6 ps of hold at FF
+
+The partition took 681 more placed cells than in revision 1.2 and the top 1,686, most of them setup repair and
+hold buffers; the SLVT share of the partition rose from 6.7% to 26.6% of its cells.
