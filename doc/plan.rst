@@ -460,6 +460,8 @@ figures are in section Revision 1.2.
    * - tap and row-end cells, not counted
      - 1,195 (34.8)
      - 4,703 (137.1)
+     - 9,483
+     -
 
 The cells of the function follow synthesis. Every synthesized flop and clock gate is placed, the flops as scan flops.
 Setup repair rebuilt cones of logic in the partition, and the top's response merge splits each of its 1,024 OR4
