@@ -59,7 +59,15 @@ Run R33, the release runs on the same build, each started after the level's reco
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS bank_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-   operand_store: started at 01:34 UTC after its recorded run, not ended when this was written
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL operand_store (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, faults
+           error run: klayout exited with 1: ERROR: SignalException: SIGTERM in Executable::execute; see .../drc/window72.log
+
+The top's release run failed its DRC check only because one of its KLayout windows (window 72) was ended by a stop
+signal at 02:25:50 UTC, when the process group of a second release run, which had failed to start on the same
+output folder, was stopped by hand and took that window with it. Every other check passed, the record check
+included (18 of 18 figures within their bound of the recorded run). A new release run of the top
+(``build/signoff/release_operand_store_2``, 14 jobs) was started at 03:09 UTC, and had not ended when this was written.
 
 Sign-off figures (ps):
 
