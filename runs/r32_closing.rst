@@ -64,8 +64,9 @@ Run R33, the release runs on the same build, each started after the level's reco
            error run: klayout exited with 1: ERROR: SignalException: SIGTERM in Executable::execute; see .../drc/window72.log
 
 The top's release run failed its DRC check only because one of its KLayout windows (window 72) was ended by a stop
-signal at 02:25:50 UTC, when the process group of a second release run, which had failed to start on the same
-output folder, was stopped by hand and took that window with it. Every other check passed, the record check
+signal at 02:25:50 UTC. The signal was sent by hand to the run's shell and the processes below it, to restart the
+run with more jobs; it reached that window but not the run itself, which went on, and the restart then found the
+folder in use. Every other check passed, the record check
 included (18 of 18 figures within their bound of the recorded run). A new release run of the top
 (``build/signoff/release_operand_store_2``, 14 jobs) was started at 03:09 UTC, and had not ended when this was written.
 
