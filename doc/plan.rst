@@ -67,9 +67,9 @@ Revision 1.2 (section Revision 1.2) has revision 1.1's function in its sources a
 levels in the same outlines. Its closing build (runs R28 and R29, commit 8fae1fa) passes sign-off and the release
 bars at both levels and meets the revision's bounds on placed cells and power.
 
-Revision 1.3 (section Revision 1.3) is the 1.2 GHz speed grade of revision 1.2's function, in the same outlines.
-Its closing build (runs R32 and R33, commit 24a74b5) passes sign-off at both levels at 833 ps, meets the revision's bounds on cells
-and power, and passes every timing check at 1,000 ps as well.
+Revision 1.3 (section Revision 1.3) is the 1.2 GHz speed grade of revision 1.2's function, in the same outlines. Its
+closing build (runs R32 and R33, commit 24a74b5) passes sign-off and the release bars at both levels at 833 ps, meets
+the revision's bounds on cells and power, and passes every timing check at 1,000 ps as well.
 
 Levels and names
 ================

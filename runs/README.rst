@@ -374,7 +374,7 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 5,533, 4,321
    * - R33
      - both
-     - release runs; partition SIGNOFF PASS; top FAIL on a DRC window stopped by hand, run again
+     - release runs; SIGNOFF PASS at both (the top's second run; its first failed on a DRC window stopped by hand)
      - +23.5, +3.8
      - 0
      - +4.3, +6.6

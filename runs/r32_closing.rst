@@ -68,7 +68,14 @@ signal at 02:25:50 UTC. The signal was sent by hand to the run's shell and the p
 run with more jobs; it reached that window but not the run itself, which went on, and the restart then found the
 folder in use. Every other check passed, the record check
 included (18 of 18 figures within their bound of the recorded run). A new release run of the top
-(``build/signoff/release_operand_store_2``, 14 jobs) was started at 03:09 UTC, and had not ended when this was written.
+(``build/signoff/release_operand_store_2``, 14 jobs) was started at 03:09 UTC and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2645 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS operand_store: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Sign-off figures (ps):
 
