@@ -53,11 +53,11 @@ Changes since the freeze:
        (section Revision 1.2)
 
 The release build (runs R21 and R22, commit 480162d) has these outlines, the placed size of section Placed cells
-(163,374 cells) and the margins of the README's table of targets. Both levels were built from an empty build folder
-and judged by the sign-off command in a whole run and a release run, with the project's layout checks and its IR
-check. Both levels are signed off; the top's static IR drop is 0.59% (VDD) and 0.60% (VSS) against 1.5% with the
-grid of the Power section (run R20). Not run: a DRC of the die's other windows than the 248 the command draws, and
-timing of the SRAMs with other than their typical views.
+(163,374 cells) and the margins given in *Operand store release notes*, section Release 1.0. Both levels were built
+from an empty build folder and judged by the sign-off command in a whole run and a release run, with the project's
+layout checks and its IR check. Both levels are signed off; the top's static IR drop is 0.59% (VDD) and 0.60%
+(VSS) against 1.5% with the grid of the Power section (run R20). Not run: a DRC of the die's other windows than the
+248 the command draws, and timing of the SRAMs with other than their typical views.
 
 Revision 1.1 (section Revision 1.1) is built from release 1.0 by its ECO; its closing build (runs R24 and R25,
 commit 0b298d2) passes sign-off and the release bars with the partition, and leaves the release's outlines as
@@ -915,6 +915,13 @@ straps in the arm and an M8 and M9 mesh over the whole die, which reaches the pa
 the descriptor SRAMs' M4 pins through M5 straps. A partition's drop adds to the top's drop above it, so the
 specification's static IR drop limit of 2.5% per rail is shared out as 1.0% inside a partition and 1.5% at the top.
 
+.. image:: images/operand_store_grid.png
+   :width: 500
+   :alt: supply straps of the top over the whole die, with the M9 mesh over the four partitions and the arm
+
+The picture shows the top's supply straps alone over the whole die (run R20), with the signal and clock wiring
+hidden. The widest vertical straps are M9.
+
 The macro loads are 3 mW for each 256x64 SRAM, 8 x 3 = 24 mW in a partition and 96 mW in all, and 1 mW for each
 64x28 SRAM, 2 mW at the top. The top's analysis also carries each partition's total power, from the workload
 activity, as a load at its supply pins, because the specification's limits for the top give macro power for the 64x28
@@ -1019,6 +1026,13 @@ SRAM its own grid has, from the bottom:
   V6 arrays of 28 cuts;
 * one pair of 1.6 um M8 straps inside the outline, with V7 arrays of 147 cuts, which the M9 pair nearest the
   SRAMs (its edges 0.5 um and 1.1 um from the rails' middles) crosses with V8 arrays of 196 cuts.
+
+.. image:: images/operand_store_sram_grid.png
+   :width: 500
+   :alt: supply straps of the top around the two descriptor SRAMs
+
+The picture shows the top's supply straps alone around the two descriptor SRAMs (run R20, release 1.0), with each
+SRAM's own M5, M6, M7 and M8 straps and the M9 pair over them.
 
 .. list-table::
    :header-rows: 1

@@ -364,7 +364,7 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 5,533, 4,294
    * - R32
      - both
-     - closing build at 833 ps, sign-off with ``--record``; ``make timing-1000``
+     - closing build at 833 ps, split into five steps in one clone, sign-off with ``--record``; ``make timing-1000``
      - +23.5, +3.8
      - 0
      - +4.3, +6.6

@@ -1,9 +1,12 @@
 R32 and R33: the closing and release runs of revision 1.3
 =========================================================
 
-The closing build was made in a fresh clone of main with an empty build folder, in four steps, each at the newest
-commit of its time. Every later step redid only the stages whose inputs' content had changed, as ``make`` decides
-from the content stamps, so the build is the one that ``make signoff`` makes at commit 24a74b5.
+Revision 1.3's build was split. It was made in one fresh clone of main with an empty build folder, in five steps
+with fixes between them. It began as ``make signoff`` at commit 852de2e, whose sign-off runs were stopped before
+their verdicts, and the three fixes of commits 4b14598, 54d6ff2 and 24a74b5 were then redone stage by stage in the
+same clone. Every later step redid only the stages whose inputs' content had changed, as ``make`` decides from the
+content stamps. No uninterrupted ``make signoff`` ran at commit 24a74b5, so the build rests on those stamps and not
+on one run from a clean checkout.
 
 #. ``make signoff FLOW_CORES=8 SIGNOFF_JOBS=8`` at commit 852de2e (22:58 UTC): synthesis, equivalence and the
    four-state check of both levels, the partition to GDS with its views, the floorplan check, the top to GDS and
@@ -17,6 +20,8 @@ from the content stamps, so the build is the one that ``make signoff`` makes at 
    stages stood at the end of scan chain 3, and one of them drove ``scan_out[3]``.
 #. Commit 24a74b5 (the scan stitching's chain ends): the top to GDS again (23:44), ``make layout-checks`` and the
    top's sign-off run with ``--record`` (23:52), then ``make ir-check``.
+#. The top's sign-off run with ``--record`` made again on the same layout, once the partition's run of step 2 had
+   its verdict (see Verdicts).
 #. The release runs of both levels on that build, ``make handoff``, ``make picture-gds``, ``make
    integration-figures`` and ``make timing-1000``.
 
@@ -37,7 +42,7 @@ its levels check found no verdict of the partition and its power counted the par
 ``make signoff`` waits for the partition's run for this reason, which the split closing build did not. Every other
 check of that run passed, and ``signoff run signoff/operand_store.toml --only levels`` on the same build passed
 once the partition's run had its verdict. The top's run was therefore made again in the same clone, on the same
-layout (step 5), with ``--record``:
+layout (step 4), with ``--record``:
 
 .. code-block:: text
 

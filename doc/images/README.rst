@@ -23,7 +23,7 @@ with the partition's routed views (``PARTITION_VIEWS``).
      - ``make -f flow/flow.mk picture-bank_partition LAYOUT_STAGE=6_final PICTURE_WIDTH=1000``, from run R5
    * - ``operand_store_gds.png``
      - ``make picture-gds`` after ``make handoff``, from the top's hand-off GDS with the four partitions merged in, of
-       revision 1.2 (run R29): partition and die outlines white, SRAM outlines pale (the kit's SRAMs are
+       revision 1.3 (run R33): partition and die outlines white, SRAM outlines pale (the kit's SRAMs are
        abstracts), placed cells teal, M2 and M3 blue-grey, M4 and M5 yellow, M6 purple, M7 red; supply straps left
        out
    * - ``operand_store_grid.png``
