@@ -19,7 +19,8 @@ scan_shift_comma := ,
 
 # arguments: work folder, top module, options of the preparation
 scan_shift_prepare = rm -rf $(1) && python3 scripts/scan_shift.py prepare --out $(1) --top $(2) \
-  --cell-folder $(SCAN_SHIFT_CELLS) --bench tb/scan_shift_tb.sv --models $(SCAN_SHIFT_MODELS) $(3)
+  --cell-folder $(SCAN_SHIFT_CELLS) --bench tb/scan_shift_tb.sv --spare-cluster $(SPARE_CLUSTER) \
+  --models $(SCAN_SHIFT_MODELS) $(3)
 
 # The netlist runs from X with the kit's cell models and their specify blocks off, under a memory cap. Only exit 0
 # with the testbench's pass line passes.

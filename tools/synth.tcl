@@ -61,6 +61,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# The revision field's tie cells stay as placed in the RTL, the one with an open output too, so that a metal ECO
+# can move a bit's net to the other cell of its pair.
+set revision_cells [get_cells -hierarchical -filter {ref_name =~ TIE*x1_ASAP7_75t_R}]
+if {[llength $revision_cells]} {
+    set_dont_touch $revision_cells
+}
+
 read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
 
 # The top is mapped with 60 ps more setup uncertainty than the SDC gives. Its descriptor read into the error status
