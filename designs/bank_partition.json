@@ -35,11 +35,15 @@
       "rtl/flow_control.sv",
       "rtl/gated_register.sv",
       "rtl/lane_address.sv",
+      "rtl/models/TIEHIx1_ASAP7_75t_R.sv",
+      "rtl/models/TIELOx1_ASAP7_75t_R.sv",
       "rtl/operand_store.sv",
       "rtl/pass_through.sv",
       "rtl/request_input.sv",
       "rtl/reset_synchronizer.sv",
       "rtl/response_merge.sv",
+      "rtl/revision_bit.sv",
+      "rtl/revision_field.sv",
       "rtl/sync_cell.sv",
       "tb/operand_store_tb.sv"
     ],

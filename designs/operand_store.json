@@ -24,6 +24,8 @@
     "rtl/request_input.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/response_merge.sv",
+    "rtl/revision_bit.sv",
+    "rtl/revision_field.sv",
     "rtl/sync_cell.sv",
     "rtl/write_crossbar.sv"
   ],

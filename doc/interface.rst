@@ -8,8 +8,8 @@ at the rising edge of its clock. Cycle counts below are rising edges of ``core_c
 edges of *Tapaculo-RF design plan*, section Pipeline.
 
 Two revisions are specified. Revision 1.1 adds two request counters to the control registers and raises the
-revision number in the identification register. Everything else is the same in release 1.0 and revision 1.1, and
-the rows and sections that apply to one revision alone say so.
+revision number in the identification register (see Identification). Everything else is the same in release 1.0
+and revision 1.1, and the rows and sections that apply to one revision alone say so.
 
 Top ports
 =========
@@ -301,8 +301,8 @@ Control registers
    * - 0x00
      - identification
      - read
-     - 0x5452_4601 (release 1.0), 0x5452_4602 (revision 1.1)
-     - constant, writes ignored. The low byte is the revision.
+     - constant
+     - see Identification
    * - 0x01
      - ``SPLIT``
      - read, write
@@ -362,6 +362,37 @@ are not reset.
    * - 31:28
      -
      - ignored
+
+Identification
+--------------
+
+Register 0x00 is constant, and writes to it are ignored. Its upper 24 bits read 0x545246 in every release. The low
+byte is the revision number, which is raised by every release that changes what is seen at the ports or registers,
+and by no other. A metal ECO that changes the function therefore raises it, and that release's own testbench patch
+expects the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - release
+     - change seen at the ports or registers
+     - register 0x00
+   * - 1.0
+     -
+     - 0x5452_4601
+   * - 1.1
+     - request counters
+     - 0x5452_4602
+   * - 1.2, 1.3, 1.4
+     - none
+     - 0x5452_4602
+
+Each bit of the low byte comes from a bit cell of its own, ``u_control_core.u_revision.g_bit[N].u_bit`` for bit N.
+A bit cell is a tie-high cell (``u_high``) and a tie-low cell (``u_low``) side by side, of which one drives the
+bit into the read multiplexer while the output of the other is left open. Synthesis and layout must keep both cells
+of every pair. A metal ECO changes a bit by moving the bit's net from one cell of its pair to the other, which
+changes metal and via layers only.
 
 Error status
 ------------

@@ -51,6 +51,7 @@ module control_port_core
   logic [WARP_BITS-1:0]     error_status_warp;
   logic [TAG_BITS-1:0]      error_status_tag;
   logic [CFG_DATA_BITS-1:0] read_value;
+  logic [7:0]               revision;
 
   sync_cell u_xreq_sync (
     .clk      (core_clk),
@@ -139,11 +140,18 @@ module control_port_core
     .count        (stalled_count)
   );
 
+  // revision byte, from tie cells that a metal ECO can reconnect
+  revision_field #(
+    .REVISION (IDENTIFICATION[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // read data
   always_comb begin
     read_value = '0;
     if (field_address == IDENTIFICATION_ADDRESS) begin
-      read_value = IDENTIFICATION;
+      read_value = {IDENTIFICATION[31:8], revision};
     end
     if (field_address == SPLIT_ADDRESS) begin
       read_value[4:0] = split;
