@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
+include tools/equiv_layout.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/scan_shift.mk
@@ -36,6 +37,8 @@ help:
 	@echo "make grt-LEVEL       global route"
 	@echo "make final-LEVEL     the level to GDS, with its final reports"
 	@echo "make equiv           equivalence of both levels' netlists with the RTL"
+	@echo "make equiv-final-LEVEL   equivalence of the level's final layout netlist with the RTL, after make final-LEVEL"
+	@echo "make equiv-placed-bank_partition  equivalence of the partition's placed netlist with the RTL, after make place-bank_partition"
 	@echo "make function-LEVEL  the sign-off command's function checks of one level"
 	@echo "make bench-1000      the testbench at 1,000 ps, with no check skipped"
 	@echo "make control-ratio   the control port's edge rules at the core period against cfg_clk at 8.0 ns"
@@ -128,7 +131,7 @@ early: early-bank_partition early-operand_store
 # floorplan and scan targets on the placed partition
 floorplan-check: def-bank_partition
 	python3 scripts/check_floorplan.py bank_partition $(call flow_results,bank_partition)/3_place.odb.def \
-	  flow/bank_partition/config.mk
+	  flow/bank_partition/config.mk --spare-cluster $(SPARE_CLUSTER)
 
 # every level from a clean checkout to GDS and the sign-off command, with the project's own checks
 # The partition's sign-off run goes on beside the top's layout, and the top's run waits for it, since the top's
@@ -158,11 +161,13 @@ signoff:
 layout-checks:
 	scripts/run_checks.sh scan-shift-bank_partition scan-shift-operand_store scan-shift-fault flat-timing \
 	  clock-report cell-shares-operand_store utilization-bank_partition cell-classes-bank_partition \
-	  cell-classes-operand_store cell-bound
+	  cell-classes-operand_store cell-bound spare-check-bank_partition spare-check-operand_store \
+  equiv-final-bank_partition equiv-final-operand_store
 
 # what CI runs on every landing
 CHECKS := signoff-lock cases-check xcheck control-ratio sram-gate function-operand_store function-bank_partition \
-  bench-1000 equiv place-check-bank_partition floorplan-check early-bank_partition early-operand_store
+  bench-1000 equiv place-check-bank_partition equiv-placed-bank_partition floorplan-check early-bank_partition \
+  early-operand_store
 
 test:
 	scripts/run_checks.sh $(CHECKS)

@@ -1266,8 +1266,9 @@ Revision 1.2: area and power recovery
 
 Revision 1.2 has the function of revision 1.1 and a new implementation of both levels. The patches of revision 1.1
 are folded into the RTL, the reference model and the testbench, so the counters are synthesized, placed and
-clocked with the rest of the top. The identification register keeps 0x5452_4602, because the register map does not
-change. The testbench and its cases are those of revision 1.1, so the workload that gives the power is the same.
+clocked with the rest of the top. The identification register keeps 0x5452_4602, because nothing seen at the ports
+or registers changes (*Operand store interface*, section Identification). The testbench and its cases are those of
+revision 1.1, so the workload that gives the power is the same.
 
 .. list-table::
    :header-rows: 1
@@ -1539,3 +1540,190 @@ at 1,000 ps have +190.6 ps (partition), +170.8 ps (top) and +176.5 ps (flat) of 
 
 The partition took 681 more placed cells than in revision 1.2 and the top 1,686, most of them setup repair and
 hold buffers; the SLVT share of the partition rose from 6.7% to 26.6% of its cells.
+
+Revision 1.4: spare cells
+=========================
+
+Revision 1.4 puts a reserve of spare cells and a metal-programmable revision field into both levels, so that a
+functional change found after the base layers are made can be an ECO on the metal and via layers alone. The
+function, the clocks, the outlines and every target of revision 1.3 stay as they are. A metal-only ECO itself is
+not part of this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - bound
+     - revision 1.3 (run R32)
+   * - spare reach, from every logic cell outside the SRAM pin channels and the vertical channel to the nearest
+       whole cluster (Manhattan, cell centres), each level
+     - at most 25 um, the cells beyond it listed by class
+     - no spares
+   * - spare cells, a class of their own in ``make cell-classes``, each level and flat
+     - counted, none SLVT
+     - 0
+   * - revision field, eight bit cells in the top's final netlist
+     - present, register reads 0x5452_4602
+     - a constant of synthesis
+   * - placed cells flat, spares and bit cells included
+     - at most 163,945
+     - 152,738
+   * - ``core_clk`` at 833 ps in ``func``, every other target of revision 1.3 and every sign-off check, both levels
+     - met, SIGNOFF PASS
+     - met
+   * - workload power at TT at 1.2 GHz
+     - at most 257.5 mW
+     - 216.9 mW
+
+Spare cluster
+-------------
+
+A cluster holds 17 cells, listed once in the layout scripts' cluster file. Each kind is one that the design's own
+logic uses most at its drive, counted in revision 1.3's final netlists (run R32, all flavours).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 38
+
+   * - cells
+     - master
+     - partition / top
+     - reason
+   * - 2
+     - ``INVx1`` (RVT)
+     - 2,644 / 4,820
+     - the design's inverter; with ``AO22x1`` a 2-input mux
+   * - 2
+     - ``BUFx2`` (RVT)
+     - 3,109 / 1,444
+     - the design's buffer, for a fix that adds load or a delay
+   * - 2 and 2
+     - ``NAND2x1``, ``NOR2x1`` (RVT)
+     - 240 / 14, 152 / 42
+     - any small function
+   * - 1
+     - ``AO22x1`` (RVT)
+     - 676 / 14
+     - select between two sources; the kit has no mux cell
+   * - 1
+     - ``OAI22x1`` (RVT)
+     - 1,029 / 34
+     - the design's most common inverting complex gate
+   * - 1
+     - ``AO32x1`` (RVT)
+     - 1,443 / 532
+     - the most common complex gate at both levels, the enable and select terms of the pipeline
+   * - 1
+     - ``XOR2x2`` (RVT)
+     - 162 / 55
+     - compare and parity terms, at the design's XOR drive
+   * - 2
+     - ``SDFHx1`` (LVT)
+     - 7,701 / 5,361
+     - the design's scan flop, LVT like every flop
+   * - 1
+     - ``ICGx2`` (LVT)
+     - 123 / 117
+     - the design's clock gate, which clocks the two spare flops
+   * - 1 and 1
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     -
+     - the cluster's own ties
+
+The architecture's first choice had an ``AOI22``, which the design uses 15 times in all, so the cluster takes an
+``AO32x1`` instead. No spare is SLVT, because the partition's SLVT share (26.64% in run R32) is close to its 28%
+limit, and the logic spares are RVT, since they leak for the whole life of the part and only a few ever switch.
+A cluster is 4.16 um wide in two rows (2.25 um²).
+
+Spare grid
+----------
+
+Clusters are placed by the layout's spare script after the power grid and before global placement, on a staggered
+grid. Grid points lie 22 um apart in x, every second column shifted by 22 um in y, and 44 um apart within a
+column, so the points' Manhattan diamonds of 22 um radius tile the plane. Each grid point whose diamond touches a
+free row takes a cluster at the nearest free place in two adjacent rows. Rows are then sampled about every micron,
+and wherever a sample lies more than 24 um from the nearest cluster, the farthest sample takes one more. The
+remaining 1 um to the bound of 25 um covers a cell centre that falls between samples. A square grid would need a
+pitch of 25 um for the same reach, about twice as many clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - level
+     - rows
+     - clusters
+   * - ``bank_partition``
+     - 186.2 x 58.3 um below the SRAMs, less 4.32 um along the pin edge
+     - 20, of which 19 on the grid; 340 cells (1.1% of the partition)
+   * - ``operand_store``
+     - the arm, 388.7 x 86 um less the descriptor SRAMs and the vertical channel
+     - 59, of which 52 on the grid and 7 beside the channel and the handshake region; 1,003 cells (3.4% of the top)
+
+Flat, the spares are 4 x 340 + 1,003 = 2,363 cells, with the 16 bit cells of the revision field, against the 11,207
+cells left under the bound. The architecture's estimate of 27 and 90 clusters was for a square grid.
+
+Keep-outs:
+
+* the SRAM halos, 2 um round each macro, and in the partition the pin channels between the SRAM pairs, which have
+  no rows
+* the vertical pass-through channel at the top, 1.08 um wider than its rows on each side, which holds the
+  pass-through stations, repeaters and port buffers
+* the handshake region beside ``req_ready`` and the partition's region for the queue's full flag (every placement
+  region of the floorplan is kept clear)
+* the partition's 16 rows along its pin edge (4.32 um), which hold the port buffers and the hold-padded input
+  paths
+* tap and end cells, which stand before the spares
+
+The reach is measured by the project's spare check in ``make layout-checks`` over cells of synthesis and of the
+flow's rebuilt logic, flops and clock gates. Port buffers, repeaters, tree, hold and repair buffers are not
+counted, nor are cells in the vertical channel or the SRAM pin channels, and the check lists the cells beyond
+25 um by class with their distance. On revision 1.3's placements the grid reaches every such cell within 22.5 um in
+the partition and 23.1 um in the arm.
+
+Ties, clocks and protection
+---------------------------
+
+Every spare input is tied through the cluster's own ties, and every output is left open. The tie-high cell drives
+the 17 inputs of the NANDs, ``AO22x1``, ``OAI22x1`` and ``AO32x1``, and the tie-low cell the other 18, so that each
+tie drives at most 18 pins over a few microns of wire. Liberty gives the tie cells no fanout or load limit, and
+the 18 pins load each tie with about 10 fF.
+
+A spare flop has its data, scan input and scan enable on the tie-low net, is in no scan chain and is clocked
+through the cluster's spare clock gate. The gate's enable and test enable are tied low, so the flops never see an
+edge and load no toggling clock pin. The gate's clock pin is connected to the level's ``core_clk`` net when the
+cluster is inserted, so that the tree builder takes it as a sink like every other clock gate, and insertion and
+skew are measured with the spare gates connected.
+
+The clusters are placed as fixed cells, which global and detailed placement leave where they are. Each cluster's
+two ties and their nets are made dont-touch when they are placed, because repair otherwise gives every tied pin a
+tie cell of its own (the first partition build with spares gained 570 ties). They have no clock pin, so the tree
+builder is not affected. Every other spare cell is made dont-touch once the tree is built, so that later repair
+can neither resize nor remove it, while the tree builder could still connect the gates' clock pins. The revision
+field's bit cells are made dont-touch before placement.
+
+Scan
+----
+
+Spare flops and spare gates are outside the full-scan count, because they hold no state of the function, and the
+scan checks list them as such. The 40 chains and their balance are those of section Scan and clock gating. An
+ECO that brings a spare flop into service makes three metal changes beside its logic:
+
+#. the spare gate's test enable and the flop's scan enable move from the tie-low net to ``scan_en``, and the gate's
+   enable to the new logic's enable (or to the tie-high net)
+#. the flop's scan input is stitched into a chain of its own clock, between two flops of that chain
+#. the chain stays within 10% of its mean length, which one more flop in a chain of about 190 does
+
+A spare gate or buffer brought into service takes its inputs from the signal nets in place of the tie nets, and its
+output drives the new load. The routing of the tie net to the rest of the cluster stays.
+
+Revision field
+--------------
+
+The low byte of the identification register is the revision number, defined in *Operand store interface*, section
+Identification. It is read from eight bit cells of its own under the control core (``u_control_core.u_revision``),
+one a bit, each a tie-high and a tie-low cell side by side of which one drives the bit. Synthesis keeps them, and
+the layout keeps the pairs, since they are RVT ties, which the floorplan's tie repair does not split (it works on
+the primary LVT tie only). A metal ECO that changes the function moves each changed bit's net from one cell of its
+pair to the other, on metal and via layers alone, and that release's own testbench patch expects the new value.

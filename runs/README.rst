@@ -393,6 +393,7 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
 ``r28_closing.rst``, R30 ``r30_period_shortfall.rst``, R31
 ``r31_speed_grade_builds.rst``, R32 and R33 ``r32_closing.rst``. The project's own checks on the routed layouts are recorded in
-``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``, and the control checks at the
-core period and the bank SRAM clock gate check in ``control_checks.rst``. Pictures of the runs are in
+``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``, the control checks at the
+core period and the bank SRAM clock gate check in ``control_checks.rst``, and the spare cell checks in
+``spare_checks.rst``. Pictures of the runs are in
 ``runs/images``.

@@ -21,6 +21,11 @@ A cell takes the first class whose rule it meets.
    * - not counted
      - LEF class ``BLOCK`` (SRAMs, partitions), ``CORE SPACER`` (fillers, and decaps by their master ``DECAP*``),
        ``CORE WELLTAP`` or ``ENDCAP`` (tap and row-end cells, listed apart)
+   * - spare cells
+     - name ``spare_cNNN_KIND`` with a kind of ``flow/common/spare_cluster.txt``, and the function of that kind's
+       master at any drive or threshold
+   * - revision bit cells
+     - master ``TIEHI*`` or ``TIELO*`` under ``u_revision``, whose name must be a cell of synthesis
    * - tie cells, clock gates
      - master ``TIE*``, ``ICG*``
    * - scan and plain flops
@@ -45,8 +50,10 @@ A cell takes the first class whose rule it meets.
 
 A cell that meets no rule, or that differs from its synthesized cell, fails the check. The check also fails when a
 synthesized flop or clock gate is missing from the layout, and when synthesized gates other than buffers and
-inverters are gone without any rebuilt cones to replace them. Placed cells are counted without the tap and row-end
-cells, like the flow's final summary, and both give the same count.
+inverters are gone without any rebuilt cones to replace them, when a synthesized revision bit cell is missing, and
+when a spare is an SLVT cell. The summary has a row for the spares that are SLVT. Placed cells are counted without
+the tap and row-end cells, like the flow's final summary, and both give the same count. The runs with spares are
+in ``spare_checks.rst``.
 
 Results
 -------

@@ -16,7 +16,10 @@ The expected lengths and inversion counts come from the chain records of the lay
 taken from the top's record, and chains 8 + 8p to 15 + 8p from the partition's record for every partition p,
 because the top connects those ports straight to the partitions through buffers.
 ``scripts/scan_shift.py`` reads the records and the netlist's port list and writes the chain table and the
-instance of the design into the run folder. Functional inputs are tied low and outputs left open.
+instance of the design into the run folder. Functional inputs are tied low and outputs left open. Before that it
+checks that every flop of each netlist is on a chain of its record. Spare flops and spare clock gates hold no
+state of the function, so they stand outside the full-scan count on no chain, and are listed in
+``outside_full_scan.txt`` of the run folder (runs in ``spare_checks.rst``).
 
 Models
 ------

@@ -73,10 +73,12 @@ def main():
 
     skipped = {"placed cells", "tap and row-end cells", "fillers, not counted", "decaps, not counted",
                "macros, not counted"}
+    # counted within their class already, so listed below the sum
+    subsets = ["spare cells, SLVT"]
     lines = [f"flat placed cells: {copies} x {arguments.master} and the top, tap and row-end cells left out",
              f"  {'class':36s} {'partition':>10s} {'top':>10s} {'flat':>10s}"]
     for name in partition:
-        if name in skipped or name == "placed cells without taps":
+        if name in skipped or name in subsets or name == "placed cells without taps":
             continue
         inner = partition[name][0]
         outer = top.get(name, (0, 0.0))[0]
@@ -85,6 +87,10 @@ def main():
     total_top = top["placed cells without taps"][0]
     flat = copies * total_partition + total_top
     lines.append(f"  {'placed cells without taps':36s} {total_partition:10,d} {total_top:10,d} {flat:10,d}")
+    for name in subsets:
+        inner = partition.get(name, (0, 0.0))[0]
+        outer = top.get(name, (0, 0.0))[0]
+        lines.append(f"  {name:36s} {inner:10,d} {outer:10,d} {copies * inner + outer:10,d}")
 
     reason = pending_reason(arguments.pending, arguments.key)
     met = flat <= arguments.max

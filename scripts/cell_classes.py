@@ -28,6 +28,8 @@ CLASSES = [
     ("hold", "hold buffers"),
     ("port", "port buffers"),
     ("tie", "tie cells"),
+    ("spare", "spare cells"),
+    ("revision_bit", "revision bit cells"),
     ("tap", "tap and row-end cells"),
 ]
 PHYSICAL = [("filler", "fillers"), ("decap", "decaps")]
@@ -41,6 +43,8 @@ CLOCK_TREE = re.compile(r"clkbuf_.+|clkinv_.+|sram_clock_buffer_\d+|counters_clo
 REMAP = re.compile(r"remap\d+")
 ARM_REPEATER = re.compile(r"arm_repeater_\d+")
 SPLIT_MERGE = re.compile(r"(.+)_east")
+SPARE = re.compile(r"spare_c(\d{3})_(\w+)")
+REVISION_BIT = re.compile(r"(.*[./])?u_revision[./].+")
 
 REPEATER = re.compile(r"(BUF|HB\d|INV|CKINV)")
 FLOP = re.compile(r"(S?DFF|SDF|DHL|DLL)")
@@ -78,7 +82,8 @@ def read_lefs(paths):
                 elif in_properties:
                     in_properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
                 elif macro is None and words[0] == "MACRO" and len(words) == 2:
-                    macro = {"name": words[1], "class": None, "size": None, "outputs": set(), "line": number}
+                    macro = {"name": words[1], "class": None, "size": None, "outputs": set(), "inputs": set(),
+                             "line": number}
                 elif macro is None:
                     continue
                 elif pin is None and words[0] == "PIN" and len(words) == 2:
@@ -86,6 +91,8 @@ def read_lefs(paths):
                 elif pin is not None:
                     if words[0] == "DIRECTION" and words[1] == "OUTPUT":
                         macro["outputs"].add(pin)
+                    elif words[0] == "DIRECTION" and words[1] == "INPUT":
+                        macro["inputs"].add(pin)
                     elif words == ["END", pin]:
                         pin = None
                 elif words[0] == "CLASS" and macro["class"] is None:
@@ -105,6 +112,24 @@ def read_lefs(paths):
         if not found:
             raise InputError(f"{path}: no macro found")
     return macros
+
+
+def read_spare_cluster(path):
+    """Kind and master of each cell of one spare cluster, in the order of the list."""
+    if not os.path.isfile(path):
+        raise InputError(f"missing spare cluster list {path}")
+    cluster = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 2 or not re.fullmatch(r"[a-z][a-z0-9]*", words[0]) or words[0] in cluster:
+                raise InputError(f"{path}:{number}: expected a new kind and its master: {line.strip()}")
+            cluster[words[0]] = words[1]
+    if not cluster:
+        raise InputError(f"{path}: no cells listed")
+    return cluster
 
 
 def read_def(path):
@@ -207,7 +232,7 @@ def read_netlist(path):
     return cells
 
 
-def classify(components, nets, macros, synthesized):
+def classify(components, nets, macros, synthesized, spares):
     unknown = sorted({master for master in components.values() if master not in macros})
     if unknown:
         raise InputError(f"no LEF for {len(unknown)} masters: {' '.join(unknown[:6])}")
@@ -265,6 +290,14 @@ def classify(components, nets, macros, synthesized):
             label = "tap"
         elif not kind.startswith("CORE"):
             label = None
+        elif SPARE.fullmatch(name):
+            # a spare may be resized or given another threshold, never another function
+            listed = spares.get(SPARE.fullmatch(name).group(2))
+            label = "spare" if listed and function == family(listed) else None
+        elif master.startswith(("TIEHI", "TIELO")) and REVISION_BIT.fullmatch(name):
+            label = "revision_bit"
+            if not synthesized.get(name, "").startswith(("TIEHI", "TIELO")):
+                problems.append(f"{name} ({master}) is a revision bit cell that synthesis did not make")
         elif master.startswith("TIE"):
             label = "tie"
         elif master.startswith("ICG"):
@@ -325,6 +358,8 @@ def compare(classes, components, synthesized):
             group = "flop"
         elif master.startswith("ICG"):
             group = "clock_gate"
+        elif master.startswith("TIE") and REVISION_BIT.fullmatch(name):
+            group = "revision_bit"
         elif master.startswith("TIE"):
             group = "tie"
         elif master in ("bank_partition",) or master.startswith("fakeram"):
@@ -354,6 +389,9 @@ def describe(level, def_path, netlist_path, classes, components, macros, report)
 
     placed = sum(counts[key] for key, _ in CLASSES)
     placed_area = sum(area[key] for key, _ in CLASSES)
+    spare_slvt = [name for name, label in classes.items()
+                  if label == "spare" and components[name].endswith("_SL")]
+    counts["spare_slvt"] = len(spare_slvt)
     lines = [f"{level}  {def_path}", f"  {'class':<36}{'cells':>9}{'area um2':>12}{'share':>8}  main masters"]
     for key, title in CLASSES:
         common = ", ".join(f"{master} {count:,}" for master, count in masters[key].most_common(3))
@@ -362,6 +400,8 @@ def describe(level, def_path, netlist_path, classes, components, macros, report)
     lines.append(f"  {'placed cells':<36}{placed:>9,}{placed_area:>12,.1f}")
     lines.append(f"  {'placed cells without taps':<36}{placed - counts['tap']:>9,}"
                  f"{placed_area - area['tap']:>12,.1f}")
+    slvt_area = sum(macros[components[name]]["size"][0] * macros[components[name]]["size"][1] for name in spare_slvt)
+    lines.append(f"  {'spare cells, SLVT':<36}{len(spare_slvt):>9,}{slvt_area:>12,.1f}")
     for key, title in PHYSICAL + [("macro", "macros")]:
         lines.append(f"  {title + ', not counted':<36}{counts[key]:>9,}{area[key]:>12,.1f}")
 
@@ -373,7 +413,8 @@ def describe(level, def_path, netlist_path, classes, components, macros, report)
     lines.append(f"against synthesis  {netlist_path}")
     lines.append(f"  synthesized cells {synthesized_cells:,}: flops {synthesized['flop']:,}, clock gates "
                  f"{synthesized['clock_gate']:,}, tie cells {synthesized['tie']:,}, buffers and inverters "
-                 f"{synthesized['logic_repeater']:,}, other logic {synthesized['logic_other']:,}")
+                 f"{synthesized['logic_repeater']:,}, other logic {synthesized['logic_other']:,}, revision bit cells "
+                 f"{synthesized['revision_bit']:,}")
     lines.append(f"  flops placed {flops:,} ({counts['flop_scan']:,} scan), clock gates placed "
                  f"{counts['clock_gate']:,}")
     lines.append(f"  logic kept {kept['logic_repeater'] + kept['logic_other']:,}, of which buffers and inverters "
@@ -397,6 +438,9 @@ def judge(level, counts, report):
         (not removed["logic_other"] or counts["logic_flow"],
          f"{level}: {removed['logic_other']:,} synthesized logic cells removed, "
          f"{counts['logic_flow']:,} made by the flow"),
+        (counts["revision_bit"] == synthesized["revision_bit"] and not removed["revision_bit"],
+         f"{level}: {counts['revision_bit']} revision bit cells placed, {synthesized['revision_bit']} synthesized"),
+        (not counts["spare_slvt"], f"{level}: {counts['spare']:,} spare cells, {counts['spare_slvt']} SLVT"),
     ]
     return results
 
@@ -409,6 +453,7 @@ def main():
     parser.add_argument("--patch", help="netlist of an ECO's new logic, whose gates the ECO named PREFIX and number",
                         nargs=2, metavar=("NETLIST", "PREFIX"))
     parser.add_argument("--lef", action="append", default=[], required=True)
+    parser.add_argument("--spare-cluster", required=True, help="kind and master of each cell of a spare cluster")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -416,6 +461,7 @@ def main():
     results = []
     try:
         macros = read_lefs(arguments.lef)
+        spares = read_spare_cluster(arguments.spare_cluster)
         synthesized = read_netlist(arguments.netlist)
         if arguments.patch:
             patch, prefix = arguments.patch
@@ -424,7 +470,7 @@ def main():
                     name = prefix + name.strip("_")
                 synthesized[name] = master
         components, nets = read_def(arguments.def_file)
-        classes, problems = classify(components, nets, macros, synthesized)
+        classes, problems = classify(components, nets, macros, synthesized, spares)
         for problem in problems[:20]:
             lines.append(f"  {problem}")
         results.append((not problems, f"{arguments.level}: {len(problems):,} cells fit no class or differ "

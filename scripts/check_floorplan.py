@@ -6,6 +6,9 @@ import glob
 import os
 import re
 import sys
+import textwrap
+
+from cell_classes import SPARE, InputError, family, read_spare_cluster
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
@@ -85,6 +88,9 @@ class Report:
     def skip(self, text):
         print("SKIP " + text)
 
+    def detail(self, text):
+        print(textwrap.fill(text, 116, initial_indent="  ", subsequent_indent="  "))
+
 
 def pin_edge(design, x, y):
     x0, y0, x1, y1 = design.die
@@ -96,7 +102,7 @@ def bus_name(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
 
-def check_common(design, sizes, config, level, report):
+def check_common(design, sizes, config, level, spares, report):
     unplaced = [name for name, value in design.components.items() if value[1] == "UNPLACED"]
     report.item(not unplaced, f"every instance placed ({len(unplaced)} unplaced)")
     unknown = sorted({value[0] for value in design.components.values() if value[0] not in sizes})
@@ -107,9 +113,24 @@ def check_common(design, sizes, config, level, report):
     high = [name for name, value in design.pins.items() if value[0] and int(value[0][1:]) > int(ROUTING_LAYER[level][1:])]
     report.item(not high, f"no pin above {ROUTING_LAYER[level]} ({len(high)} found)")
 
-    flops = [name for name, value in design.components.items() if value[0].startswith("DFF")]
-    scan = [name for name, value in design.components.items() if value[0].startswith("SDF")]
+    # Spare flops and their gates hold no state of the function, so they stand outside the full-scan count.
+    roles = {}
+    for name in design.components:
+        found = SPARE.fullmatch(name)
+        role = family(spares.get(found.group(2), "")) if found else ""
+        if role.startswith(("SDF", "ICG")):
+            roles[name] = "flop" if role.startswith("SDF") else "gate"
+    flops = [name for name, value in design.components.items() if value[0].startswith("DFF") and name not in roles]
+    scan = [name for name, value in design.components.items() if value[0].startswith("SDF") and name not in roles]
     report.item(not flops and scan, f"every flop is a scan flop ({len(scan)} scan, {len(flops)} plain)")
+    spare_flops = sorted(name for name, role in roles.items() if role == "flop")
+    plain = [name for name in spare_flops if not design.components[name][0].startswith("SDF")]
+    exceptions = f" ({len(plain)} not: {' '.join(plain[:4])})" if plain else ""
+    report.item(not plain, f"{len(spare_flops)} spare flops and {len(roles) - len(spare_flops)} spare clock gates "
+                           f"outside the full-scan count, as they hold no state of the function, every spare flop "
+                           f"a scan flop{exceptions}")
+    if roles:
+        report.detail("outside full scan: " + " ".join(sorted(roles)))
 
 
 def core_area(config):
@@ -231,9 +252,10 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spare-cluster", required=True)
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.config, *arguments.lef]:
+    for path in [arguments.def_file, arguments.config, arguments.spare_cluster, *arguments.lef]:
         if not os.path.exists(path):
             print(f"FAIL missing input {path}")
             return 1
@@ -245,8 +267,13 @@ def main():
     except (AttributeError, ValueError) as error:
         print(f"FAIL cannot read {arguments.def_file}: {error}")
         return 1
+    try:
+        spares = read_spare_cluster(arguments.spare_cluster)
+    except InputError as error:
+        print(f"FAIL {error}")
+        return 1
     report = Report()
-    check_common(design, sizes, arguments.config, arguments.level, report)
+    check_common(design, sizes, arguments.config, arguments.level, spares, report)
     if arguments.level == "bank_partition":
         check_partition(design, sizes, arguments.config, report)
     else:

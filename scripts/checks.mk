@@ -1,5 +1,6 @@
-# hold-buffer and SLVT shares of each level and of the flat design, the partition's starting utilization and the
-# placed cells by class, read from the final layouts; included by the Makefile at the project root
+# hold-buffer and SLVT shares of each level and of the flat design, the partition's starting utilization, the
+# placed cells by class and the spare clusters, read from the final layouts; included by the Makefile at the
+# project root
 
 SHARES_DIR ?= build/shares
 SHARES_FLOW ?= $(or $(FLOW_WORK),build/flow)
@@ -42,12 +43,24 @@ utilization-bank_partition:
 	  --tolerance $(UTILIZATION_TOLERANCE) --out $(SHARES_DIR)/utilization_bank_partition.txt
 
 # placed cells by class, checked against the netlist that each layout started from
+SPARE_CLUSTER = flow/common/spare_cluster.txt
 CLASSES_NETLIST_bank_partition ?= $(call shares_results,bank_partition)/1_2_yosys.v
 CLASSES_NETLIST_operand_store ?= $(call shares_results,operand_store)/1_2_yosys.v
 
 $(addprefix cell-classes-,$(SHARES_LEVELS)): cell-classes-%:
 	python3 scripts/cell_classes.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) $(CLASSES_OPTIONS_$*) \
-	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --out $(SHARES_DIR)/cell_classes_$*.txt
+	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --spare-cluster $(SPARE_CLUSTER) --out $(SHARES_DIR)/cell_classes_$*.txt
+
+# spare clusters of the final layouts, and the top's also flat with the partition's layout opened in each copy
+SPARE_REACH_UM ?= 25
+SPARE_CHAINS_bank_partition ?= $(call shares_results,bank_partition)/scan_chains.txt
+SPARE_CHAINS_operand_store ?= $(call shares_results,operand_store)/scan_chains.txt
+SPARE_FLAT_operand_store = --partition bank_partition $(SHARES_DEF_bank_partition) $(CLASSES_NETLIST_bank_partition)
+
+$(addprefix spare-check-,$(SHARES_LEVELS)): spare-check-%:
+	python3 scripts/spare_check.py $* $(SHARES_DEF_$*) --netlist $(CLASSES_NETLIST_$*) \
+	  $(addprefix --lef ,$(SHARES_LEFS_$*)) --spare-cluster $(SPARE_CLUSTER) --scan-chains $(SPARE_CHAINS_$*) \
+	  $(SPARE_FLAT_$*) --reach $(SPARE_REACH_UM) --out $(SHARES_DIR)/spare_check_$*.txt
 
 # The bound is on every placed cell of the flat block, the four partitions and the top, so that no buffer escapes it
 # by its class. A miss is open only while signoff/pending holds a row with the key placed_cells_flat. Revision 1.3
@@ -64,7 +77,7 @@ cell-classes: cell-bound
 shares-check: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition
 
 .PHONY: $(addprefix cell-shares-,$(SHARES_LEVELS)) utilization-bank_partition shares-check \
-  $(addprefix cell-classes-,$(SHARES_LEVELS)) cell-classes cell-bound
+  $(addprefix cell-classes-,$(SHARES_LEVELS)) cell-classes cell-bound $(addprefix spare-check-,$(SHARES_LEVELS))
 
 # static drop of the top with each partition's current where its own analysis draws it
 # The sign-off command loads a macro at the mean place of its pin shapes, which sets a partition's whole current on

@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from cell_classes import FLOP, SPARE, InputError, family, read_spare_cluster
+
 CELL_MODELS = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -148,11 +150,59 @@ def write_wrapper(module, port_list, clocks, chains, path):
         out.write("\n  );\n\nendmodule\n")
 
 
+def scan_census(text, module, chains, spares):
+    """Flops of one netlist module against its chain record, with the spare flops and gates kept apart."""
+    chained = {flop for chain in chains.values() for flop in chain["flops"]}
+    flops = set()
+    outside = []
+    for match in INSTANCE.finditer(text):
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        spare = SPARE.fullmatch(name)
+        role = family(spares.get(spare.group(2), "")) if spare else ""
+        if role.startswith(("SDF", "ICG")):
+            if name in chained:
+                fail(f"{module}: spare {name} is on a chain of the record")
+            outside.append((name, "spare flop" if role.startswith("SDF") else "spare clock gate"))
+        elif FLOP.match(master):
+            flops.add(name)
+    missing = sorted(flops - chained)
+    unknown = sorted(chained - flops)
+    if missing:
+        fail(f"{module}: {len(missing)} flops are on no chain of the record, first {missing[0]}")
+    if unknown:
+        fail(f"{module}: {len(unknown)} flops of the record are not in the netlist, first {unknown[0]}")
+    return len(flops), outside
+
+
 def prepare(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     netlists = [os.path.abspath(path) for path in arguments.netlist]
     texts = [read_text(path, "netlist") for path in netlists]
     chains = expected_chains(arguments.record, arguments.partition_record, arguments.partitions)
+
+    # Spare flops and their gates hold no state of the function, so they stand outside the full-scan count and on
+    # no chain until an ECO brings one into service.
+    try:
+        spares = read_spare_cluster(arguments.spare_cluster)
+    except InputError as error:
+        fail(str(error))
+    outside = []
+    for path, text in zip(netlists, texts):
+        module = re.search(r"^module\s+(\w+)", text, re.M)
+        if not module:
+            fail(f"no module in {path}")
+        module = module.group(1)
+        record = arguments.record if module == arguments.top else arguments.partition_record
+        if not record:
+            fail(f"no chain record for module {module}")
+        flops, found = scan_census(text, module, read_record(record), spares)
+        flop_count = sum(1 for _, reason in found if reason == "spare flop")
+        print(f"scan_shift: {module}: {flops} flops, each on a chain of its record; outside full scan, holding no "
+              f"state of the function: {flop_count} spare flops, {len(found) - flop_count} spare clock gates")
+        outside += [(module, name, reason) for name, reason in found]
+    with open(os.path.join(arguments.out, "outside_full_scan.txt"), "w") as out:
+        out.write("".join(f"{module} {name} {reason}, holds no state of the function\n"
+                          for module, name, reason in outside))
 
     top_text = next((text for text in texts if re.search(rf"^module\s+{arguments.top}\b", text, re.M)), None)
     if top_text is None:
@@ -224,6 +274,7 @@ def main():
     setup.add_argument("--models", nargs="*", default=[])
     setup.add_argument("--cell-folder", required=True)
     setup.add_argument("--bench", required=True)
+    setup.add_argument("--spare-cluster", required=True)
 
     broken = commands.add_parser("fault")
     broken.add_argument("--netlist", required=True)

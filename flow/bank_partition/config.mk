@@ -38,6 +38,15 @@ export TAPCELL_TCL = $(PARTITION_FLOW)/tapcell.tcl
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(PARTITION_FLOW)/pin_place.tcl
 
+# spare cells
+# Clusters stand on a staggered grid of 22 um, which puts every row within 22 um of one (Manhattan), and any place
+# left farther than 24 um takes one more. The 16 rows along the pin edge hold the port buffers and the hold-padded
+# input paths, so clusters keep 4.32 um away from it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/spare_cells.tcl
+export SPARE_PITCH_UM = 22
+export SPARE_REACH_UM = 24
+export SPARE_KEEPOUTS_UM = 0 0 188.352 4.32
+
 # placement
 # Port buffers are LVT, to leave the SLVT share to timing repair.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L

@@ -49,3 +49,20 @@ source [file join [file dirname [info script]] ../common/pin_edge.tcl]
 place_edge_pins $west_pins south $west_end [expr {$middle - $clock_gap}] M3 2
 place_edge_pins core_clk south [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}] M3 2
 place_edge_pins $east_pins south [expr {$middle + $clock_gap}] $east_end M3 2
+
+# queue full flop beside req_stall
+# req_stall leaves through one inverter and its port buffer, within the 133 ps that its output budget leaves. The
+# flop also drives the queue's write enables, and the placer moved it from the pin's corner to 33 um away when the
+# spare clusters changed the rows around it, which missed setup by 15 ps. The region keeps it within 16 um of the
+# pin.
+set full_region [odb::dbRegion_create $block queue_full]
+odb::dbBox_create $full_region [expr {[$core xMax] - [ord::microns_to_dbu 16]}] [$core yMin] [$core xMax] \
+  [expr {[$core yMin] + [ord::microns_to_dbu 8]}]
+$full_region setRegionType INCLUSIVE
+set full_group [odb::dbGroup_create $full_region queue_full]
+set full_flops [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] {u_queue.full$*}]
+if {[llength $full_flops] != 1} {
+  error "expected one queue full flop, found: $full_flops"
+}
+$full_group addInst [$block findInst [lindex $full_flops 0]]
+puts "queue full flop [lindex $full_flops 0] beside req_stall"

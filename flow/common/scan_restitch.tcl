@@ -111,7 +111,7 @@ set flops {}
 set flop_data [dict create]
 set leaf_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_c* [$inst getName]]} {
     continue
   }
   set driver [net_driver [[$inst findITerm CLK] getNet]]

@@ -69,7 +69,7 @@ if {$chain_count == 0} {
 set flops {}
 set roots [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_c* [$inst getName]]} {
     continue
   }
   lassign [clock_root [[$inst findITerm CLK] getNet]] root inversions

@@ -39,6 +39,17 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/pdn_post.tcl
 
+# spare cells
+# The grid is the partition's. The vertical channel keeps the pass-through stations and repeaters, and the handshake
+# region its three flops, so both stay clear of clusters. The channel's cells between the partitions are left out of
+# the reach, those where it crosses the arm are not. Revision 1.3's arm cells all lay within 23.1 um of the clusters
+# that this gives.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/spare_cells.tcl
+export SPARE_PITCH_UM = 22
+export SPARE_REACH_UM = 24
+export SPARE_KEEPOUTS_UM = 190.404 0 200.448 301.86
+export SPARE_UNCOVERED_UM = 191.484 0 199.368 105.84 191.484 196.02 199.368 301.86
+
 # placement
 # Port buffers are LVT, to leave the SLVT share to timing repair.
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
@@ -48,6 +59,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/revision_pairs.tcl
 
 # arm repeaters
 # Timing-driven placement buffers the request and read-data bits while its cells are still heaped, and the repairs

@@ -131,6 +131,8 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_report 4_cts_before_repair
 
+source [file join [file dirname [info script]] ../common/spare_protect.tcl]
+
 # setup and hold
 source_env_var_if_exists HOLD_REPAIR_TCL
 repair_timing_helper

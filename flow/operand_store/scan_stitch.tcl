@@ -58,7 +58,7 @@ for {set index 0} {$index < [llength $chain_clocks]} {incr index} {
 # scan flops by clock, as distance from the east edge and position along it
 set flops [dict create core_clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_c* [$inst getName]]} {
     continue
   }
   lassign [clock_root [[$inst findITerm CLK] getNet]] root inversions
