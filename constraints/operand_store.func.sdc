@@ -35,7 +35,8 @@ set_output_delay {*}$core_outside -min 0 $response_outputs
 
 # pass-through bus
 set pass_inputs [get_ports {pt_in_valid pt_in_tag pt_in_data}]
-set_input_delay {*}$core_outside -max 550 $pass_inputs
+set pass_input_delay 550
+set_input_delay {*}$core_outside -max $pass_input_delay $pass_inputs
 set_input_delay {*}$core_outside -min 0 $pass_inputs
 set pass_outputs [get_ports {pt_out_valid pt_out_tag pt_out_data}]
 set_output_delay {*}$core_outside -max 400 $pass_outputs

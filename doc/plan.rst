@@ -1703,6 +1703,54 @@ builder is not affected. Every other spare cell is made dont-touch once the tree
 can neither resize nor remove it, while the tree builder could still connect the gates' clock pins. The revision
 field's bit cells are made dont-touch before placement.
 
+Timing with the spares
+----------------------
+
+The clusters change the rows that the placer works in, and each spare gate is one more sink of the tree, so the
+paths of revision 1.3 move. In the partition three changes were needed, each at the cause that the builds of run
+R34 showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - miss
+     - cause
+     - change
+   * - ``req_stall`` 15 ps short of its budget at SS
+     - the queue's full flag, which drives it through one inverter and the port buffer, placed 33 um from the pin
+       instead of beside it
+     - an inclusive region for the flag, 16 x 8 um at the pin's corner
+   * - ``req_stall`` still 6.5 ps short
+     - the flag's leaf at the far end of the tree from the clock pin, 27 ps after the registers' mean arrival, from
+       which the port budgets count
+     - the flag clocked from the net that feeds its leaf buffer, one buffer earlier
+   * - 32.7% SLVT cells against the limit of 28%
+     - setup repair at global route, which gives its 12 ps margin to several thousand cells and did so by swaps to
+       SLVT (25.8% after the tree)
+     - repair keeps each cell's threshold voltage from global route on, and sizes and buffers instead (23.8%)
+
+The clusters also keep 4.32 um from the partition's pin edge, where the port buffers and the hold-padded input
+paths stand.
+
+At the top, the first build with spares missed setup at SS by 8.2 ps on seven inputs of the pass-through's first
+station, whose hold at FF then had up to 26 ps to spare. The station's window follows from its budget, its clock
+against the sign-off command's reference register and the delay of its hold padding. An input arrives 550 ps after
+the reference register's clock and must be captured 25 ps before the next edge, which leaves 258 ps. The sign-off
+command picks the reference at each corner, and with the 5% derates on about 420 ps of tree the station was
+clocked 62 ps before that register at SS (late launch, early capture) and 34 ps after it at FF. The data must
+therefore take at least 3.7 + 8 + 34 = 46 ps from the reference's edge to the station at FF (hold time,
+uncertainty, clock gap), and at most 258 - 37 - 62 = 159 ps at SS (setup time of ``SDFHx2``). The delay cells that
+pad hold are 2.1 to 2.4 times slower at SS than at FF, so the 46 ps at FF, with about 25 ps of port and wire, take
+about 125 ps at SS. That leaves a window of about 34 ps at SS, or 15 ps of hold at FF.
+
+Revision 1.3 padded these inputs to 12 ps of hold beyond the routed repair's own 8 ps, because sign-off had read a
+tag input short of hold where the flow saw margin. At 2.3 ps of setup for each picosecond of padding, those 12 ps
+took nearly all of the window. The routed repair and the repair after the tree now time the pass-through inputs
+from each corner's own mean clock arrival, as the sign-off command does (the gap to the flow's single reference
+register measured under 0.2 ps at both corners in run R34), and pad them to 2 ps beyond the repair's margin. The top
+then had +2.4 ps of setup at SS and at least +9.0 ps of hold at FF on these inputs.
+
 Scan
 ----
 

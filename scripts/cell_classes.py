@@ -309,8 +309,9 @@ def classify(components, nets, macros, synthesized, spares):
         elif HOLD.fullmatch(name):
             label = "hold" if repeater else None
         elif PORT_BUFFER.fullmatch(name):
+            # Setup repair can hand a port to a new buffer and leave the old one on a branch inside.
             touches_port = reaches_port(name, name.startswith(("output", "scan_output")))
-            label = "port" if repeater and touches_port else None
+            label = ("port" if touches_port else "repair_timing") if repeater else None
         elif CLOCK_TREE.fullmatch(name):
             label = "clock_tree" if repeater and on_clock else None
         elif REPAIR_DESIGN.fullmatch(name):

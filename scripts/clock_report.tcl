@@ -23,9 +23,15 @@ foreach cell [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] {
 foreach cell [get_cells -hierarchical -filter "ref_name == fakeram7_64x28" *] {
   dict lappend groups "descriptor SRAMs" [get_pins [get_full_name $cell]/clk]
 }
+set spare_flops {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  # Spare flops see no edge behind their gates, whose enables are tied low. The gates load the tree like any other.
+  if {[regexp {^(u_partition\d/)?spare_c\d+_flop\d/CLK$} $name]} {
+    lappend spare_flops $pin
     continue
   }
   if {[regexp {^(u_partition\d)/} $name -> partition]} {
@@ -136,6 +142,21 @@ proc mean {values} {
 }
 lappend lines [format "mean core_clk arrival at the flops: %.1f ps flat, %.1f ps at the top flops alone" \
   [mean $flat_registers] [mean $top_registers]] ""
+
+set spare_gates [get_pins -quiet -hierarchical spare_c*_gate/CLK]
+set spare_arrivals {}
+foreach pin $spare_gates {
+  set arrival [sink_arrival $pin core_clk]
+  if {$arrival ne ""} {
+    lappend spare_arrivals [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+  }
+}
+lappend lines "spare clock gates on the tree: [llength $spare_gates], [llength $spare_arrivals] with an arrival\
+  (mean [expr {[llength $spare_arrivals] ? [format %.1f [mean $spare_arrivals]] : "-"}] ps); spare flops behind\
+  them, closed, left out of insertion and skew: [llength $spare_flops]" ""
+if {[llength $spare_gates] != [llength $spare_arrivals]} {
+  lappend failures "[expr {[llength $spare_gates] - [llength $spare_arrivals]}] spare gates without a clock arrival"
+}
 
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] sinks without a clock arrival"

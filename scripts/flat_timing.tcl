@@ -103,6 +103,7 @@ if {[info exists flat_load_only] && $flat_load_only} {
 # a register without a clock or a loop would drop out of the checks unseen
 with_output_to_variable setup_text {check_setup -verbose -no_clock -multiple_clock -loops -unconstrained_endpoints}
 set setup_faults {}
+set spare_unclocked {}
 set heading ""
 foreach line [split $setup_text \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} {
@@ -115,6 +116,11 @@ foreach line [split $setup_text \n] {
   set port [get_ports -quiet $name]
   if {[string match *unconstrained* $heading] && $port ne "" && [get_property $port direction] eq "input"
       && ![load_count $name]} {
+    continue
+  }
+  # A spare flop sits behind its cluster's clock gate, whose enable is tied low, so the timer sees no clock edge.
+  if {[string match *unclocked* $heading] && [regexp {^(u_partition\d/)?spare_c\d+_flop\d/CLK$} $name]} {
+    lappend spare_unclocked $name
     continue
   }
   lappend setup_faults "$heading $name"
@@ -156,6 +162,7 @@ foreach clock {core_clk cfg_clk} variable {core_outside cfg_outside} {
   lappend lines [format "%-20s %s, clock arrival %s ps" "$clock ports from" [get_full_name $reference] $window]
 }
 lappend lines "constraint faults    [llength $setup_faults]"
+lappend lines "spare flops unclocked behind their closed gates    [llength $spare_unclocked] (outside the function)"
 foreach fault $setup_faults {
   lappend lines "  $fault"
 }

@@ -104,8 +104,9 @@ export ECO_HOLD_SLACK_MARGIN = 8
 # Setup keeps a margin there too. Without one, hold padding on the pass-through inputs took their setup slack to
 # +0.1 ps at SS, since the repair pads hold until setup has nothing left.
 export ECO_SETUP_SLACK_MARGIN = 8
-# The pass-through inputs are repaired to 12 ps more hold at both corners (see eco.tcl).
-export ECO_PASS_HOLD_MARGIN = 12
+# The pass-through inputs are timed from each corner's own mean clock arrival after the tree and in the routed
+# repair, as sign-off times them, with 2 ps more hold for the register that it picks near the mean.
+export PASS_HOLD_MARGIN = 2
 
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

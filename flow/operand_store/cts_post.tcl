@@ -130,6 +130,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_report.tcl]
 write_clock_report 4_cts_before_repair
+source [file join [file dirname [info script]] pass_reference.tcl]
 
 source [file join [file dirname [info script]] ../common/spare_protect.tcl]
 

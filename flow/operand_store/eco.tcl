@@ -76,13 +76,9 @@ set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
 source_env_var_if_exists HOLD_REPAIR_TCL
 
-# Sign-off counts the pass-through inputs at FF from a register that it picks at that corner, whose clock came
-# 40 ps ahead of the first station's, and read a tag input 1.4 ps short of hold where the flow, with one reference
-# pin for both corners, had left it unpadded. Their minimum input delay is lowered for this repair alone, so that
-# they are padded as far as their setup allows.
-set pass_inputs [get_ports {pt_in_valid pt_in_tag* pt_in_data*}]
-set_input_delay {*}$core_outside -min -$::env(ECO_PASS_HOLD_MARGIN) $pass_inputs
+source [file join [file dirname [info script]] pass_reference.tcl]
 repair_timing_helper
+set_input_delay {*}$core_outside -max $pass_input_delay $pass_inputs
 set_input_delay {*}$core_outside -min 0 $pass_inputs
 detailed_placement
 foreach inst $locked {
