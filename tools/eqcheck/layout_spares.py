@@ -57,7 +57,9 @@ def main():
     spare_registers = []
     spare_cells = []
     bit_cells = []
+    net_uses = Counter()
     for master, name, pins in read_instances(args.netlist):
+        net_uses.update(pins.values())
         match = spare_name.match(name)
         if match:
             clusters.add(match.group(1))
@@ -96,7 +98,8 @@ def main():
     for name in in_use:
         print(f"spare in use, its output leaves the cluster: {name}")
     if bit_cells:
-        driving = [name for name, _, pins in bit_cells if outputs_in_use(pins)]
+        driving = [name for name, _, pins in bit_cells
+                   if any(net_uses[net] > 1 for pin, net in pins.items() if pin in OUTPUT_PINS)]
         print(f"revision bit cells: {len(bit_cells)} read and kept, {len(driving)} driving a bit, "
               f"{len(bit_cells) - len(driving)} with an open output")
 
