@@ -11,8 +11,10 @@ for reset instead (see the plan, section Resets). E1 to E6 come from a review of
 request counters as a functional ECO, against the requirements and the released specification. P1 to P6 come from a
 review of the plan's section Revision 1.2, which recovers area and power, against the requirements and the plan. G1
 to G5 come from a review of the plan's section Revision 1.3, the 1.2 GHz speed grade, hunting failures at 1.2 GHz,
-at mode changes and crossings, and against the budgets. The
-last column names the test or run and says whether it passes; the runs are recorded in ``runs/``.
+at mode changes and crossings, and against the budgets. K1 to K5 come from a review of the plan's section Revision
+1.4, which adds spare cells and a metal-programmable revision field, hunting failures in operation, at mode changes
+and in the tools' handling of tied pins and gated clocks, and against the budgets. The last column names the test
+or run and says whether it passes; the runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +318,46 @@ last column names the test or run and says whether it passes; the runs are recor
      - Added to the groups to examine first. On revision 1.2's layouts at 833 ps it had +12.6 ps flat.
      - the timing of revision 1.2's layouts at 833 ps (run R30); sign-off timing on the closing build, where the
        top's worst setup path is elsewhere (+3.8 ps at SS, run R32), passes
+   * - K1
+     - The 25 um reach cannot be met with the plan's own keep-outs. The pass-through port buffers stand in the
+       vertical channel about 100 um from the arm, and a driver beside a far SRAM pin in a pin channel is more
+       than 25 um from any cluster outside it.
+     - high
+     - The reach is measured over logic cells (synthesis and rebuilt logic, flops, clock gates) outside the SRAM pin
+       channels and the vertical channel where it runs between the partitions. Port buffers, repeaters, tree, hold
+       and repair buffers are not counted, and the cells beyond 25 um are listed by class with their distance.
+     - the spare check in ``make layout-checks``, seen to fail on a layout copy with a cluster removed
+       (record *Spare cell checks*); on the closing build @K1@
+   * - K2
+     - Spare clock gates made dont-touch before the tree keep the tree builder off their clock pins, and left open
+       until after it the spare gates and flops are unclocked through placement, which fails the CI flow.
+     - high
+     - The spare gate's clock pin is on ``core_clk`` from insertion. Only the cluster's ties and their nets are
+       dont-touch before the tree (repair otherwise splits them); the other spares after it. Insertion and skew are
+       measured with the spare gates connected. The spare flops behind their closed gates see no edge and are left
+       out of insertion and skew, and the project's own timing lists them as such.
+     - CI's placement checks and early checks of the partition with spares; ``make clock-report`` and the sign-off
+       clock and constrained checks on the closing build @K2@
+   * - K3
+     - The share of about 1% of each level's cells is wrong at the top, whose sparse arm rows need far more
+       clusters for a 25 um reach.
+     - medium
+     - The counts are derived from the rows: a staggered grid of 22 um, filled where a keep-out leaves a place
+       beyond 24 um, gives 20 clusters in the partition and 59 at the top (plan, section Spare grid).
+     - ``make cell-classes`` on the closing build @K3@
+   * - K4
+     - The meaning of the identification register's low byte moved from the register map's revision to the
+       function's, so a metal fix that leaves the register map alone is ambiguous.
+     - medium
+     - The interface defines the byte once (*Operand store interface*, section Identification): it is raised by
+       every release that changes what is seen at the ports or registers.
+     - the locked testbench's identification check, 0x5452_4602 at revision 1.4 (sign-off bench, passes)
+   * - K5
+     - Spare scan flops on no chain, with their gates' test enables tied low, fail a check that every scan flop is
+       on a chain, and a spare flop brought into service by its gate's enable alone gets no clock in shift.
+     - medium
+     - Spare flops and gates are outside the full-scan count, and the scan checks list them. Bringing a spare flop
+       into service moves its gate's test enable and its scan enable to ``scan_en`` and stitches its scan input
+       into a chain of its own clock within the 10% balance (plan, section Scan under Revision 1.4).
+     - the scan shift simulation and the floorplan check's scan items on the closing build @K5@
+
