@@ -50,6 +50,9 @@ closing build (runs R32 and R33) are kept in ``runs/handoff/``.
    * - ``LEVEL_sdc.txt``
      - check of the six SDC files
      - each SDC read alone, against the mode's constraints
+   * - ``LEVEL_spares.rst``
+     - spare clusters and revision bit cells, with their places and nets
+     - the final layout
 
 GDS
 ---
@@ -384,6 +387,80 @@ the pin is the mean arrival at the partition's flops less the arrival at its pin
 .. include:: integration_figures.rst
    :start-after: .. part partition-insertion
    :end-before: .. end of part partition-insertion
+
+Spare cells and revision field
+==============================
+
+Both levels hold clusters of spare cells, so that a functional change found after the base layers are made can be
+an ECO on the metal and via layers alone. Each cluster holds the 17 cells of *Tapaculo-RF design plan*, section
+Spare cluster, named ``spare_cNNN_KIND`` after its number and the cell's kind. A partition's clusters are part of
+the partition's own layout, so each of the four copies holds them, and in the top's netlist they are named
+``u_partitionK/spare_cNNN_KIND``. A change to the partition's metal applies to all four copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - level
+     - clusters
+     - spare cells
+     - revision bit cells
+   * - ``bank_partition``
+     - 20
+     - 340
+     - none
+   * - ``operand_store``, its own
+     - 59
+     - 1,003
+     - 16
+   * - flat, with four partitions
+     - 139
+     - 2,363
+     - 16
+
+The figures are those of the revision 1.4 work build (run R34, commit 88ee3f3). The place of every cluster and
+of each of its cells, and the nets of the cluster, are listed in the tables *Spare cells of bank_partition* and
+*Spare cells of operand_store*, which ``make spare-tables`` writes from the final layouts into
+``build/handoff/LEVEL/LEVEL_spares.rst`` as part of the hand-off. Positions are in each level's own coordinates,
+and the top's table gives the origin and orientation of each partition copy. The tables of the work build are kept
+in ``runs/handoff/``.
+
+.. image:: images/operand_store_spares.png
+   :width: 500
+   :alt: the top's placed cells with its own 59 clusters framed yellow, the partitions' clusters green in each of
+         the four copies, and the revision bit cells magenta in the arm
+
+
+Every spare input is tied through its own cluster's tie cells, on ``spare_cNNN_high`` (``TIEHIx1``) or
+``spare_cNNN_low`` (``TIELOx1``), and every spare output is left open. The spare clock gate has ``ENA`` and ``SE``
+on the tie-low net and ``CLK`` on a leaf of the level's ``core_clk`` tree, which the table names. Its ``GCLK``
+drives ``spare_cNNN_gclk`` to the ``CLK`` of the cluster's two spare flops, whose ``D``, ``SI`` and ``SE`` are tied
+low and whose ``QN`` is open. The spare flops therefore never see an edge, and they stay out of every scan chain.
+Every spare is a fixed cell that repair may not resize or remove.
+
+The spares are ordinary kit cells in every view that holds cells. Both netlists (``LEVEL.v`` and ``LEVEL.pg.v``)
+and the SPEF hold every spare instance, the SPEF with the parasitics of the tie, gated clock and gate clock nets,
+and the GDS holds them as placed instances of the kit's cells. The abstract shows nothing of them, because it
+blocks the whole outline. No spare is on a path to or from a port, so the timing views hold no data arc through
+one.
+
+The low byte of the identification register comes from eight bit cells at the top, one for each bit, as
+*Operand store interface*, section Identification, defines it. Bit N is the pair
+``u_control_core.u_revision.g_bit[N].u_bit.u_high`` (``TIEHIx1``) and ``...u_bit.u_low`` (``TIELOx1``), placed
+side by side. The cell whose output net has a load drives the bit into the read multiplexer, and the other
+cell's output is open. In revision 1.4 ``u_high`` drives bit 1 and ``u_low`` drives the other seven, so the
+register reads 0x5452_4602. The top's spare table lists both cells of every bit, which of them drives it, and
+the bit's net and loads. A bit is changed by moving its loads from the driving cell's output to the other cell's
+output, on metal and via layers alone. The netlists hold all 16 bit cells, and the SPEF only the eight driving
+ones, since the open cells' output nets have no load.
+
+An ECO that brings a spare flop into service makes three metal changes beside its logic, as *Tapaculo-RF design
+plan*, section Scan under Revision 1.4, gives them:
+
+#. the spare gate's ``SE`` and the flop's ``SE`` move from the tie-low net to ``scan_en``, and the gate's ``ENA``
+   to the new logic's enable or to the tie-high net
+#. the flop's ``SI`` is stitched into a chain of its own clock, between two flops of that chain
+#. that chain stays within 10% of the mean chain length
 
 Estimates
 =========

@@ -36,6 +36,11 @@ MACRO = ("macros", 0xc3cddb, 1.0, 1.0)
 MACRO_EDGE = ("macro edges", 0x000000, 1.0, 0.8)
 OUTLINE = ("die and block outlines", (235, 0), 0xffffff, 1.0, 1.0)
 
+# Each spare cluster gets a frame grown by this margin, so that a cluster two rows high still shows at 800 px.
+SPARE_MARGIN_UM = 1.5
+SPARE_FRAME_PX = 2
+SPARE_COLOURS = {"level": 0xffd23f, "block": 0x5cff5c, "bits": 0xff3df2}
+
 
 def read_outlines(paths):
     outlines = {}
@@ -49,6 +54,40 @@ def read_outlines(paths):
                 x, y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
                 outlines[name] = db.DBox(-x, -y, float(size.group(1)) - x, float(size.group(2)) - y)
     return outlines
+
+
+def read_tables(path):
+    """Rows of each simple table of a spare table, by its header."""
+    tables = {}
+    with open(path) as listing:
+        lines = [line.rstrip("\n") for line in listing]
+    index = 0
+    while index + 2 < len(lines):
+        if re.fullmatch(r"=+( +=+)*", lines[index]) and re.fullmatch(r"=+( +=+)*", lines[index + 2]):
+            header = tuple(lines[index + 1].split())
+            rows = []
+            index += 3
+            while index < len(lines) and not lines[index].startswith("="):
+                rows.append(dict(zip(header, lines[index].split())))
+                index += 1
+            tables[header[:3]] = rows
+        index += 1
+    return tables
+
+
+def spare_boxes(path):
+    """Cluster boxes and revision bit cells of a spare table, in um."""
+    if not os.path.isfile(path):
+        raise ValueError(f"missing spare table {path}")
+    tables = read_tables(path)
+    clusters = [db.DBox(float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"]))
+                for row in tables.get(("cluster", "x0", "y0"), [])]
+    if not clusters:
+        raise ValueError(f"{path}: no cluster table")
+    # a tie cell is 0.162 x 0.27 um in the kit
+    bits = [db.DBox(float(row["x"]), float(row["y"]), float(row["x"]) + 0.162, float(row["y"]) + 0.27)
+            for row in tables.get(("bit", "cell", "instance"), [])]
+    return clusters, bits
 
 
 def write_png(path, pixels):
@@ -75,6 +114,10 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of the abstracts whose cells are empty")
     parser.add_argument("--min-drawn", type=float, default=0.3,
                         help="share of the die's pixels that must show cells, wires or macros")
+    parser.add_argument("--cells-only", action="store_true", help="placed cells and macros, without wires")
+    parser.add_argument("--spares", help="spare table of the level, whose clusters and revision bits are marked")
+    parser.add_argument("--block-spares", action="append", default=[], metavar="CELL=TABLE",
+                        help="spare table of a block, marked in every placed copy of its cell")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -127,6 +170,8 @@ def main():
     planes = []
     for name, source, colour, gain, opacity in LAYERS:
         index = layout.find_layer(*source)
+        if arguments.cells_only and name != "cells":
+            continue
         if index is None:
             planes.append((name, np.zeros((height, width)), colour, gain, opacity))
             continue
@@ -156,6 +201,49 @@ def main():
     blocks.merged_semantics = False
     planes.append((OUTLINE[0], coverage(edges(blocks))) + OUTLINE[2:])
 
+    # spare marks over everything else
+    def framed(boxes, pixels):
+        shapes = db.Region()
+        for item in boxes:
+            outer = db.Region(item.to_itype(layout.dbu))
+            shapes += outer - outer.sized(-pixels * pitch)
+        shapes.merged_semantics = False
+        return coverage(shapes)
+
+    def filled(boxes):
+        shapes = db.Region()
+        for item in boxes:
+            shapes += db.Region(item.to_itype(layout.dbu))
+        return coverage(shapes.sized(pitch))
+
+    grow = SPARE_MARGIN_UM
+    marked = []
+    try:
+        if arguments.spares:
+            clusters, bits = spare_boxes(arguments.spares)
+            marked.append(("level", [item.enlarged(grow, grow) for item in clusters]))
+            if bits:
+                field = db.DBox()
+                for item in bits:
+                    field += item
+                marked.append(("bits", [field.enlarged(2 * grow, 2 * grow)]))
+                planes.append(("revision bits", np.clip(filled(bits) * 4, 0, 1), SPARE_COLOURS["bits"], 1.0, 1.0))
+        for item in arguments.block_spares:
+            cell_name, _, path = item.partition("=")
+            clusters, _ = spare_boxes(path)
+            copies = [inst.dcplx_trans for inst in top.each_inst() if inst.cell.name == cell_name]
+            if not copies:
+                print(f"{arguments.gds}: no placed {cell_name} for {path}")
+                return 1
+            marked.append(("block", [placement * item.enlarged(grow, grow) for placement in copies
+                                     for item in clusters]))
+    except ValueError as error:
+        print(error)
+        return 1
+    for kind, boxes in marked:
+        plane = np.clip(framed(boxes, SPARE_FRAME_PX), 0, 1)
+        planes.append((f"spares {kind}", plane, SPARE_COLOURS[kind], 1.0, 1.0))
+
     # Each layer is blended over those below with its covered share of the pixel as weight, so that dense routing
     # shows as colour and a lone wire stays faint.
     picture = np.empty((height, width, 3))
@@ -176,9 +264,10 @@ def main():
     write_png(arguments.out, np.clip(np.rint(picture), 0, 255).astype(np.uint8))
     sizes = ", ".join(f"{name} {outlines[name].width():.2f} x {outlines[name].height():.2f} um"
                       for name in sorted(set(outlines) & {layout.cell(index).name for index in top.called_cells()}))
+    spares = "".join(f", {len(boxes)} {kind} frames" for kind, boxes in marked)
     print(f"{arguments.out}: {width} x {height} px of {top.name}, {die.width() * layout.dbu:.3f} x "
           f"{die.height() * layout.dbu:.3f} um at {pitch * layout.dbu:.3f} um a pixel, drawn on {100 * share:.1f}% "
-          f"of the die, macro outlines {sizes or 'none'}, {time.time() - start:.0f} s")
+          f"of the die, macro outlines {sizes or 'none'}{spares}, {time.time() - start:.0f} s")
     return 0
 
 

@@ -21,14 +21,14 @@ handoff_spef = $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_EXTRACTION).spef
 
 # the final layouts, and the partition's abstract and timing views, which the top's layout reads as well
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),\
-    $(addprefix $(call handoff_results,$(level))/,6_final.odb 6_final.gds 6_final.v 6_final.spef)) \
+    $(addprefix $(call handoff_results,$(level))/,6_final.odb 6_final.def 6_final.gds 6_final.v 6_final.spef)) \
   $(call handoff_results,bank_partition)/bank_partition.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_results,bank_partition)/bank_partition_$(corner).lib)
 
 handoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory handoff-copy \
-	  && $(MAKE) --no-print-directory handoff-gds handoff-netlists handoff-liberty handoff-sdc \
+	  && $(MAKE) --no-print-directory handoff-gds handoff-netlists handoff-liberty handoff-sdc handoff-spares \
 	  && $(MAKE) --no-print-directory handoff-manifest \
 	  || { echo "make handoff failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "make handoff took $$(( $$(date +%s) - start )) s"
@@ -109,6 +109,18 @@ handoff-sdc: $(foreach level,$(HANDOFF_LEVELS),\
 	  cat $(HANDOFF_DIR)/$$level/$${level}_sdc.txt; \
 	done; exit $$status
 
+# spare clusters and revision bit cells of each level, with their places and nets, for a metal ECO
+HANDOFF_CELL_LEFS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+HANDOFF_SPARES_operand_store = --revision-bits 8 --block bank_partition
+
+handoff-spares-%:
+	python3 scripts/spare_table.py $* $(call handoff_results,$*)/6_final.def $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) \
+	  --spare-cluster $(SPARE_CLUSTER) $(HANDOFF_SPARES_$*) --out $(HANDOFF_DIR)/$*/$*_spares.rst
+
+handoff-spares: $(addprefix handoff-spares-,$(HANDOFF_LEVELS))
+
+spare-tables: handoff-spares
+
 # size, checksum and revision of every file of the hand-off
 handoff_release = $(lastword $(call handoff_revision,$(1)))
 
@@ -161,4 +173,5 @@ handoff-faults:
 	grep -q 'outputs no faster at FF than at TT' $(HANDOFF_FAULT)/bank_partition_liberty.txt
 	@echo "every check failed on its bad input, as it must"
 
-.PHONY: handoff handoff-copy handoff-merge-operand_store handoff-gds handoff-netlists handoff-liberty handoff-sdc handoff-manifest handoff-faults
+.PHONY: handoff handoff-copy handoff-merge-operand_store handoff-gds handoff-netlists handoff-liberty handoff-sdc \
+  handoff-spares spare-tables handoff-manifest handoff-faults

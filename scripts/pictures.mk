@@ -15,6 +15,20 @@ picture-gds:
 	  || { echo "make picture-gds failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "make picture-gds took $$(( $$(date +%s) - start )) s"
 
+# Each level's hand-off GDS with its spare clusters framed, read from the level's spare table: the level's own
+# clusters yellow, those of the partitions placed in the top green, and the revision bit cells magenta. Only
+# the placed cells and the SRAMs are drawn under the frames.
+PICTURE_SPARES_BLOCKS_operand_store = \
+  --block-spares bank_partition=$(HANDOFF_DIR)/bank_partition/bank_partition_spares.rst
+
+picture-spares-operand_store: handoff-spares-bank_partition
+
+picture-spares-%: handoff-spares-%
+	$(call picture_gds,$(HANDOFF_DIR)/$*/$*.gds,$(PICTURE_GDS_LEFS),build/pictures/$*_spares.png) --cells-only \
+	  --spares $(HANDOFF_DIR)/$*/$*_spares.rst $(PICTURE_SPARES_BLOCKS_$*)
+
+picture-spares: picture-spares-bank_partition picture-spares-operand_store
+
 # The picture must fail on a missing GDS, on an SRAM without its LEF and on a GDS that holds the die outline alone.
 PICTURE_FAULT = build/pictures/fault
 PICTURE_LEFS_SHORT = $(filter-out %/fakeram_256x64.lef,$(PICTURE_GDS_LEFS))
@@ -31,4 +45,4 @@ picture-gds-faults:
 	@$(call picture_fault,$(PICTURE_FAULT)/outline.gds,$(PICTURE_GDS_LEFS),outline,empty picture)
 	@echo "every bad input stopped the picture, as it must"
 
-.PHONY: picture-gds picture-gds-faults
+.PHONY: picture-gds picture-gds-faults picture-spares

@@ -38,3 +38,8 @@ with the partition's routed views (``PARTITION_VIEWS``).
        layout of run R24: the arm (y 125 to 180 um) with the start's cells grey and macros blue, and the cells that
        the ECO added drawn three pixels wide by kind: flops red, gates orange, buffers and inverters yellow, leaf
        buffer copies cyan
+   * - ``bank_partition_spares.png``, ``operand_store_spares.png``
+     - ``make picture-spares`` after ``make handoff``, from the hand-off GDS and spare tables of the revision 1.4
+       work build (run R34, commit 88ee3f3): placed cells teal and SRAM outlines pale, without wires. The
+       partition's 20 spare clusters are framed yellow. In the top its own 59 clusters are framed yellow, the 80 of
+       the four partition copies green, and the revision field's 16 bit cells are filled and framed magenta
