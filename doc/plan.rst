@@ -1662,7 +1662,9 @@ pitch of 25 um for the same reach, about twice as many clusters.
      - 59, of which 52 on the grid and 7 beside the channel and the handshake region; 1,003 cells (3.4% of the top)
 
 Flat, the spares are 4 x 340 + 1,003 = 2,363 cells, with the 16 bit cells of the revision field, against the 11,207
-cells left under the bound. The architecture's estimate of 27 and 90 clusters was for a square grid.
+cells left under the bound. The partition's 20 clusters take 44.6 um², so its starting utilization of 53.84%
+(synthesized logic, scan flops and SRAMs in the frozen outline) is 54.08% with the spares beside it
+(``make utilization-bank_partition``). The architecture's estimate of 27 and 90 clusters was for a square grid.
 
 Keep-outs:
 

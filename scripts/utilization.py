@@ -111,6 +111,10 @@ def main():
             raise InputError(f"{arguments.def_file}: die {placed_die} differs from DIE_AREA {die}")
         final_cells, final_macros = instance_area([master for _, master in design["components"]], sizes,
                                                   arguments.def_file)
+        spares = [master for name, master in design["components"] if name.startswith("spare_c")]
+        spare_cells, _ = instance_area(spares, sizes, arguments.def_file)
+        with_spares = 100.0 * (cells + macros + spare_cells) / core
+        lines.append(f"  spares {len(spares):,} cells {spare_cells:,.1f} um2, start with them {with_spares:.2f}%")
         final = 100.0 * (final_cells + final_macros) / core
         lines.append(f"  final  {len(design['components']):,} components of {shown(arguments.def_file)}")
         lines.append(f"         cells {final_cells:,.1f} + macros {final_macros:,.1f} = "
