@@ -2,34 +2,34 @@ name,figure,value
 bank_partition,bench_access_rate_pct,100
 bank_partition,bench_cycles,3788
 bank_partition,bench_read_latency_cycles,7
-bank_partition,cell_area_um2,5532.63
+bank_partition,cell_area_um2,5595.91
 bank_partition,core_area_um2,10858.7
 bank_partition,die_area_um2,19731.8
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,0.003027
+bank_partition,hold_slack_ns,0.005392
 bank_partition,period_ns,0.833
-bank_partition,power_mw,45.66
-bank_partition,setup_slack_ns,0.023549
+bank_partition,power_mw,45.7675
+bank_partition,setup_slack_ns,0.02122
 bank_partition,synth_cells,22528
 bank_partition,timed_endpoints,36262
-bank_partition,wire_length_um,375714
+bank_partition,wire_length_um,382919
 operand_store,bench_access_rate_pct,100
 operand_store,bench_cycles,3788
 operand_store,bench_read_latency_cycles,7
-operand_store,cell_area_um2,4320.74
+operand_store,cell_area_um2,4520.75
 operand_store,core_area_um2,116491
 operand_store,die_area_um2,117983
 operand_store,excepted_endpoints,1584
 operand_store,exceptions,14
-operand_store,hold_slack_ns,0.006616
+operand_store,hold_slack_ns,0.005812
 operand_store,max_delays_ns,10.833
 operand_store,period_ns,0.833
-operand_store,power_mw,216.879
-operand_store,setup_slack_ns,0.003815
-operand_store,synth_cells,14797
+operand_store,power_mw,218.297
+operand_store,setup_slack_ns,0.002409
+operand_store,synth_cells,14908
 operand_store,timed_endpoints,36210
-operand_store,wire_length_um,1.29119e+06
+operand_store,wire_length_um,1.30609e+06
 operand_store_counters,bench_access_rate_pct,100
 operand_store_counters,bench_cycles,3588
 operand_store_counters,bench_read_latency_cycles,7

@@ -10,7 +10,7 @@ HANDOFF_LAYER_NAMES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 # layout variant of both levels and the revision that it builds
 handoff_variant_bank_partition = base
 handoff_variant_operand_store = base
-handoff_revision_base = revision 1.3
+handoff_revision_base = revision 1.4
 handoff_results = $(dir $(call flow_results,$(1)))$(handoff_variant_$(1))
 handoff_revision = $(handoff_revision_$(handoff_variant_$(1)))
 
