@@ -636,6 +636,12 @@ def read_clock_report(path, corner):
                                        r"(\d+)\); cfg_clk skew ([-\d.]+) ps", line):
                 report["insertion"] = float(match.group(1))
                 report["skew"] = float(match.group(3))
+            elif match := re.fullmatch(r"spare clock gates on the tree: (\d+), (\d+) with an arrival \(mean ([-\d.]+) "
+                                       r"ps\); spare flops behind them, closed, left out of insertion and skew: (\d+)",
+                                       line):
+                report["spare_gates"] = int(match.group(1))
+                report["spare_gates_clocked"] = int(match.group(2))
+                report["spare_flops"] = int(match.group(4))
             elif match := re.fullmatch(r"result: (.*)", line):
                 report["result"] = match.group(1)
             else:

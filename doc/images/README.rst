@@ -40,6 +40,7 @@ with the partition's routed views (``PARTITION_VIEWS``).
        buffer copies cyan
    * - ``bank_partition_spares.png``, ``operand_store_spares.png``
      - ``make picture-spares`` after ``make handoff``, from the hand-off GDS and spare tables of the revision 1.4
-       work build (run R34, commit 88ee3f3): placed cells teal and SRAM outlines pale, without wires. The
+       work build (run R34, commit 88ee3f3), whose layouts the closing build of run R35 repeats (the same DEF checksums):
+       placed cells teal and SRAM outlines pale, without wires. The
        partition's 20 spare clusters are framed yellow. In the top its own 59 clusters are framed yellow, the 80 of
        the four partition copies green, and the revision field's 16 bit cells are filled and framed magenta
