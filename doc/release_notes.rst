@@ -17,6 +17,12 @@ are the sign-off command's unless another check is named, and each gives its run
      - ``core_clk``
      - placed cells, flat
      - workload power (TT)
+   * - 1.4
+     - d88da19
+     - R35, R36
+     - 833 ps
+     - 156,857
+     - 218.3 mW
    * - 1.3
      - 24a74b5
      - R32, R33
@@ -41,6 +47,85 @@ are the sign-off command's unless another check is named, and each gives its run
      - 1,000 ps
      - 163,374
      - 265.9 mW
+
+Release 1.4
+===========
+
+Revision 1.4 adds a reserve of spare cells and a metal-programmable revision field to both levels of revision 1.3,
+so that a functional change found after the base layers are made can be an ECO on the metal and via layers alone
+(*Tapaculo-RF design plan*, section Revision 1.4). The function, the clocks, the outlines and the targets of revision
+1.3 stay, and the identification register still reads 0x5452_4602.
+
+Changes
+-------
+
+* Spare clusters of 17 cells (two inverters, two buffers, two NAND2, two NOR2, an AO22, an OAI22, an AO32, an XOR2,
+  two scan flops with their clock gate, and a tie-high and a tie-low cell), placed by a layout script on a staggered
+  grid of 22 um before global placement: 20 in the partition and 59 at the top, 2,363 cells flat. Their inputs are
+  tied, their outputs open, their gates clocked from ``core_clk`` with the enables tied low, and none is SLVT.
+* The revision field, eight bit cells under the control core, each a tie-high and a tie-low cell of which one drives
+  the identification register's bit. The interface defines the revision byte once (*Operand store interface*,
+  section Identification).
+* In the partition, the queue's full flag in a region beside ``req_stall`` and clocked one tree level early, the
+  clusters clear of the pin edge, and repair held to each cell's threshold voltage from global route on (run R34).
+* At the top, the pass-through inputs timed from each corner's own mean clock arrival and padded 2 ps beyond the
+  routed repair's hold margin instead of 12 (run R34).
+* New checks: the spare check, equivalence of both final netlists and of the partition's placed netlist with the RTL
+  (the latter in CI), spare and revision bit cells as classes of their own, and the spare tables of the hand-off.
+
+Build
+-----
+
+The closing build is one uninterrupted ``make signoff`` at commit d88da19 in a fresh clone beside the working
+checkout (run R35, 7,068 s), in which the sign-off command judged the lock at both levels. The release runs were
+made on the same build and left alone (run R36). Its layouts have the DEF checksums of the last work build of run
+R34.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - revision 1.3 (run R32)
+     - revision 1.4 (run R35)
+   * - partition setup (SS) / hold (SS, FF)
+     - +23.5 / +3.0, +4.3 ps
+     - +21.2 / +5.4, +5.6 ps
+   * - top setup (SS) / hold (FF)
+     - +3.8 / +6.6 ps
+     - +2.4 / +5.8 ps
+   * - flat setup (SS) / hold (SS, FF)
+     - +9.5 / +6.4, +4.5 ps
+     - +5.1 / +5.7, +6.1 ps
+   * - insertion / skew, flat, SS
+     - 449.4 / 69.3 ps
+     - 472.4 / 61.1 ps
+   * - placed cells, flat
+     - 152,738
+     - 156,857 (2,363 spares, 16 bit cells)
+   * - SLVT share, partition / top / flat
+     - 26.64 / 6.94 / 22.82%
+     - 23.79 / 7.90 / 20.62%
+   * - hold buffers, partition / top / flat
+     - 1.98 / 6.21 / 2.68%
+     - 2.26 / 6.24 / 2.93%
+   * - workload power at TT, 1.2 GHz, top / partition
+     - 216.9 / 45.66 mW
+     - 218.3 / 45.77 mW
+   * - IR drop, partition / top (own cells), VDD and VSS
+     - 0.32, 0.36 / 0.61, 0.70%
+     - 0.31, 0.30 / 0.64, 0.73%
+   * - spare reach, farthest logic cell, partition / top
+     - no spares
+     - 22.5 / 23.7 um
+
+The spares cost the partition 2.3 ps of setup, and the changes of run R34 gave it 2.4 ps more hold at SS and a
+lower SLVT share. The top's first station keeps the worst setup path, 1.4 ps closer to its bound than in revision
+1.3, and its power rose by 1.4 mW, of which 0.7 mW is the top's clock, whose tree now also reaches 139 spare gates flat.
+
 
 Release 1.3
 ===========
