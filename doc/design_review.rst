@@ -327,7 +327,7 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
        channels and the vertical channel where it runs between the partitions. Port buffers, repeaters, tree, hold
        and repair buffers are not counted, and the cells beyond 25 um are listed by class with their distance.
      - the spare check in ``make layout-checks``, seen to fail on a layout copy with a cluster removed
-       (record *Spare cell checks*); on the work build (run R34: 22.5 um in the partition, 23.7 um at the top, 0 cells beyond), passes
+       (record *Spare cell checks*); on the closing build (run R35: 22.5 um in the partition, 23.7 um at the top, 0 cells beyond), passes
    * - K2
      - Spare clock gates made dont-touch before the tree keep the tree builder off their clock pins, and left open
        until after it the spare gates and flops are unclocked through placement, which fails the CI flow.
@@ -337,21 +337,21 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
        measured with the spare gates connected. The spare flops behind their closed gates see no edge and are left
        out of insertion and skew, and the project's own timing lists them as such.
      - CI's placement checks and early checks of the partition with spares; ``make clock-report`` and the sign-off
-       clock and constrained checks on the closing build; on the work build (run R34) 139 spare gates on the tree flat, insertion 472.4 ps and skew 61.1 ps at SS, passes
+       clock and constrained checks on the closing build (run R35: CI's placed partition with 0 unconstrained endpoint lines; 139 spare gates on the tree flat, insertion 472.4 ps and skew 61.1 ps at SS; clocks and constrained pass at both levels), passes
    * - K3
      - The share of about 1% of each level's cells is wrong at the top, whose sparse arm rows need far more
        clusters for a 25 um reach.
      - medium
      - The counts are derived from the rows: a staggered grid of 22 um, filled where a keep-out leaves a place
        beyond 24 um, gives 20 clusters in the partition and 59 at the top (plan, section Spare grid).
-     - ``make cell-classes`` on the work build (run R34: 340 spare cells in the partition, 1,003 at the top, 2,363 flat, none SLVT; 156,857 placed cells flat), passes
+     - ``make cell-classes`` on the closing build (run R35: 340 spare cells in the partition, 1,003 at the top, 2,363 flat, none SLVT; 156,857 placed cells flat), passes
    * - K4
      - The meaning of the identification register's low byte moved from the register map's revision to the
        function's, so a metal fix that leaves the register map alone is ambiguous.
      - medium
      - The interface defines the byte once (*Operand store interface*, section Identification): it is raised by
        every release that changes what is seen at the ports or registers.
-     - the locked testbench's identification check, 0x5452_4602 at revision 1.4 (sign-off bench, passes)
+     - the locked testbench's identification check, 0x5452_4602 at revision 1.4 (sign-off bench of run R35), passes
    * - K5
      - Spare scan flops on no chain, with their gates' test enables tied low, fail a check that every scan flop is
        on a chain, and a spare flop brought into service by its gate's enable alone gets no clock in shift.
@@ -359,5 +359,5 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - Spare flops and gates are outside the full-scan count, and the scan checks list them. Bringing a spare flop
        into service moves its gate's test enable and its scan enable to ``scan_en`` and stitches its scan input
        into a chain of its own clock within the 10% balance (plan, section Scan under Revision 1.4).
-     - the scan shift simulation and the floorplan check's scan items on the work build (run R34: 8 chains in the partition and 40 flat shifted, spare flops and gates listed outside full scan), passes
+     - the scan shift simulation and the floorplan check's scan items on the closing build (run R35: 8 chains in the partition and 40 flat shifted, spare flops and gates listed outside full scan), passes
 

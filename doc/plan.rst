@@ -1777,3 +1777,15 @@ one a bit, each a tie-high and a tie-low cell side by side of which one drives t
 the layout keeps the pairs, since they are RVT ties, which the floorplan's tie repair does not split (it works on
 the primary LVT tie only). A metal ECO that changes the function moves each changed bit's net from one cell of its
 pair to the other, on metal and via layers alone, and that release's own testbench patch expects the new value.
+
+Results
+-------
+
+The closing build (run R35, commit d88da19) is one uninterrupted ``make signoff`` in a fresh clone, and gives SIGNOFF
+PASS at both levels. The partition has +21.2 ps of setup and +5.4 ps of hold at SS, the top +2.4 ps of setup at SS
+and +5.8 ps of hold at FF, and flat timing +5.1 ps of setup at SS with +5.7 and +6.1 ps of hold at SS and FF. Every
+logic cell outside the channels lies within 22.5 um (partition) or 23.7 um (top) of a whole cluster. The flat count
+is 156,857 placed cells, 2,363 of them spares, against the bound of 163,945, none of the spares is SLVT, and the
+workload power at 1.2 GHz is 218.3 mW against 257.5 mW. Equivalence proves both final netlists, spares and bit cells
+included, against the RTL, and the locked testbench reads 0x5452_4602 from the identification register.
+
