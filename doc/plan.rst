@@ -1659,7 +1659,7 @@ pitch of 25 um for the same reach, about twice as many clusters.
      - 20, of which 19 on the grid; 340 cells (1.1% of the partition)
    * - ``operand_store``
      - the arm, 388.7 x 86 um less the descriptor SRAMs and the vertical channel
-     - 59, of which 52 on the grid and 7 beside the channel and the handshake region; 1,003 cells (3.4% of the top)
+     - 59, of which 52 on the grid and 7 beside the channel and the handshake region; 1,003 cells (3.2% of the top)
 
 Flat, the spares are 4 x 340 + 1,003 = 2,363 cells, with the 16 bit cells of the revision field, against the 11,207
 cells left under the bound. The partition's 20 clusters take 44.6 um², so its starting utilization of 53.84%
