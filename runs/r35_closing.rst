@@ -56,7 +56,8 @@ Flat: setup +5.13 ps at SS in ``func``, hold +5.65 ps at SS and +6.13 ps at FF, 
 setup at SS and +6.13 ps of hold at FF; ``core_clk`` insertion 472.4 ps (SS) and 276.5 ps (FF), skew 61.1 and 47.8 ps, with the 139 spare gates on
 the tree; 156,857 placed cells flat (bound 163,945), 2,363 spare cells, none SLVT. ``make ir-check`` read 0.143% and
 0.150% at the partitions, 0.395% and 0.342% at the descriptor SRAMs and 0.641% and 0.732% at the top's cells (VDD
-and VSS, macros loaded at spread). The partition's starting utilization is 53.84%, 54.08% with the spares.
+and VSS, macros loaded at spread). The partition's starting utilization is 53.84%, and 54.08% with the spares, a line that the utilization check
+printed on this build from commit 7a7d46e, after the run.
 
 Against revision 1.3 (run R32), the partition has 2.3 ps less setup and 2.4 ps more hold at SS, and 624 more placed
 cells, of which 340 are spares; its SLVT share fell from 26.64% to 23.79%. The top has 1.4 ps less setup at SS and
