@@ -63,6 +63,10 @@ Against revision 1.3 (run R32), the partition has 2.3 ps less setup and 2.4 ps m
 cells, of which 340 are spares; its SLVT share fell from 26.64% to 23.79%. The top has 1.4 ps less setup at SS and
 0.8 ps less hold at FF, and 1,623 more cells, of which 1,019 are spares and bit cells. Power rose by 1.4 mW.
 
+``make handoff`` (162 s) and ``make integration-figures`` ran on this build after the run. The figures' reader
+first stopped on the clock report's new line of spare gates, and was taught it (commit d91400a) before the figures
+were written.
+
 Work build's top
 ----------------
 
