@@ -402,6 +402,16 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - 0
      - 31,392, 31,289
      - 5,596, 4,521
+   * - R36
+     - both
+     - release runs of revision 1.4 on the build of R35; SIGNOFF PASS at both levels
+     - +21.2, +2.4
+     - 0
+     - +5.6, +5.8
+     - -
+     - 0
+     - 31,392, 31,289
+     - 5,596, 4,521
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7

@@ -1,5 +1,5 @@
-R35: closing build of revision 1.4
-==================================
+R35 and R36: closing build and release runs of revision 1.4
+===========================================================
 
 Revision 1.4's closing build is one uninterrupted ``make signoff`` at commit d88da19, in a fresh clone beside the
 working checkout, in the same parent folder, with ``build/`` a link to an empty scratch folder. The sign-off command
@@ -66,6 +66,20 @@ cells, of which 340 are spares; its SLVT share fell from 26.64% to 23.79%. The t
 ``make handoff`` (162 s) and ``make integration-figures`` ran on this build after the run. The figures' reader
 first stopped on the clock report's new line of spare gates, and was taught it (commit d91400a) before the figures
 were written.
+
+Release runs (R36)
+------------------
+
+Each level's release run was started once on the closing build, with its jobs given at its start (6 for the
+partition, 10 for the top), and left alone. The partition's ran beside the top's closing run, the top's after it.
+
+::
+
+    SIGNOFF PASS bank_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS operand_store: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record checks passed against the rows that the closing runs wrote, 17 of 17 items in the partition and 18 of
+18 at the top.
 
 Work build's top
 ----------------
