@@ -122,6 +122,9 @@ Figures
      - no spares
      - 22.5 / 23.7 um
 
+At 1,000 ps the same layouts have +188.2 ps (partition), +169.4 ps (top) and +172.1 ps (flat) of setup at SS
+(``make timing-1000``, run R35).
+
 The spares cost the partition 2.3 ps of setup, and the changes of run R34 gave it 2.4 ps more hold at SS and a
 lower SLVT share. The top's first station keeps the worst setup path, 1.4 ps closer to its bound than in revision
 1.3, and its power rose by 1.4 mW, of which 0.7 mW is the top's clock, whose tree now also reaches 139 spare gates flat.

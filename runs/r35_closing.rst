@@ -81,6 +81,22 @@ partition, 10 for the top), and left alone. The partition's ran beside the top's
 The record checks passed against the rows that the closing runs wrote, 17 of 17 items in the partition and 18 of
 18 at the top.
 
+The 1.0 GHz grade
+-----------------
+
+``make timing-1000`` timed the same layouts with ``core_clk`` at 1,000 ps after the release runs: setup +188.2 ps
+(partition), +169.4 ps (top) and +172.1 ps (flat) at SS, with the hold of 833 ps, and every timing check passed.
+A second copy of the target, started by mistake while the first ran, stopped on the first's partition folder, and
+its top run was ended by hand and its folder removed before the first copy reached the top. The figures are the
+first copy's, which ran whole.
+
+CI
+--
+
+``.ci/run`` in a fresh clone at commit d88da19, with an empty HOME, on an otherwise idle machine after the release
+runs, passed 14 of 14 checks in 1,150 s, among them the equivalence of the partition's placed netlist with its
+spares (18 s) and the partition's placement checks (no unconstrained endpoint).
+
 Work build's top
 ----------------
 
