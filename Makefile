@@ -45,6 +45,8 @@ help:
 	@echo "make sram-gate       the bank SRAM's clock gate against its chip enable"
 	@echo "make early           sign-off's early checks of both levels"
 	@echo "make floorplan-check floorplan and scan targets on the placed partition"
+	@echo "make floorplan-final-LEVEL  floorplan and scan targets on the level's final layout, after make final-LEVEL"
+	@echo "make floorplan-check-test   the floorplan check on good and bad copies of layouts"
 	@echo "make signoff         every level from a clean checkout to sign-off"
 	@echo "make layout-checks   the project's own checks on both final layouts"
 	@echo "make cell-classes    placed cells of both levels by class, and the flat count against its bound"
@@ -130,10 +132,21 @@ early-operand_store: build/synth/operand_store/synth.v
 
 early: early-bank_partition early-operand_store
 
-# floorplan and scan targets on the placed partition
+# floorplan and scan targets on the placed partition, and on the final layouts of both levels
 floorplan-check: def-bank_partition
-	python3 scripts/check_floorplan.py bank_partition $(call flow_results,bank_partition)/3_place.odb.def \
+	python3 scripts/check_floorplan.py bank_partition placed $(call flow_results,bank_partition)/3_place.odb.def \
 	  flow/bank_partition/config.mk --spare-cluster $(SPARE_CLUSTER)
+
+FLOORPLAN_LEFS_operand_store = --lef $(call flow_results,bank_partition)/bank_partition.lef
+
+$(addprefix floorplan-final-,$(LEVELS)): floorplan-final-%:
+	python3 scripts/check_floorplan.py $* final $(call flow_results,$*)/6_final.def flow/$*/config.mk \
+	  $(FLOORPLAN_LEFS_$*) --spare-cluster $(SPARE_CLUSTER)
+
+# the floorplan check passes the placed partition and a small top, and fails a bad copy of each on every item broken
+floorplan-check-test: def-bank_partition
+	python3 scripts/test_check_floorplan.py --partition-def $(call flow_results,bank_partition)/3_place.odb.def \
+	  --out build/checks/floorplan_check_test
 
 # every level from a clean checkout to GDS and the sign-off command, with the project's own checks
 # The partition's sign-off run goes on beside the top's layout, and the top's run waits for it, since the top's
@@ -164,16 +177,16 @@ layout-checks:
 	scripts/run_checks.sh scan-shift-bank_partition scan-shift-operand_store scan-shift-fault flat-timing \
 	  clock-report cell-shares-operand_store utilization-bank_partition cell-classes-bank_partition \
 	  cell-classes-operand_store cell-bound spare-check-bank_partition spare-check-operand_store \
-  equiv-final-bank_partition equiv-final-operand_store
+  equiv-final-bank_partition equiv-final-operand_store floorplan-final-bank_partition floorplan-final-operand_store
 
 # what CI runs on every landing
 CHECKS := signoff-lock cases-check xcheck control-ratio sram-gate function-operand_store function-bank_partition \
-  bench-1000 equiv place-check-bank_partition equiv-placed-bank_partition floorplan-check early-bank_partition \
-  early-operand_store
+  bench-1000 equiv place-check-bank_partition equiv-placed-bank_partition floorplan-check floorplan-check-test \
+  early-bank_partition early-operand_store
 
 test:
 	scripts/run_checks.sh $(CHECKS)
 
 .PHONY: help lint cases cases-check model xcheck synth equiv signoff-lock bench function-operand_store \
   function-bank_partition bench-1000 control-ratio sram-gate early-bank_partition early-operand_store early \
-  floorplan-check test signoff layout-checks
+  floorplan-check floorplan-check-test $(addprefix floorplan-final-,$(LEVELS)) test signoff layout-checks

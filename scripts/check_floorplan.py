@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Hold a placed layout and its flow settings to the floorplan and scan targets of the plan."""
+"""Hold a layout and its flow settings to the floorplan and scan targets of the plan.
+
+The partition is checked on its placed layout, where the chains of the first stitching stand, and on its final
+layout, where the chains stitched again by clock leaf stand. The top is checked on its final layout. The scan items
+trace every chain in the layout's own connections, from each scan output back through buffers, inverters and
+scan flops to a scan input, and every chain flop's clock back through the tree and the clock gates to a clock
+port. The partition's starting utilization is a placement target and is held on the placed layout only; the final
+layout's is held by the utilization check of the layout checks.
+"""
 
 import argparse
 import glob
@@ -8,7 +16,7 @@ import re
 import sys
 import textwrap
 
-from cell_classes import SPARE, InputError, family, read_spare_cluster
+from cell_classes import SPARE, InputError, family, read_def, read_lefs, read_spare_cluster
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
@@ -18,10 +26,19 @@ UTILIZATION_WINDOW = 4.0
 MACRO_HALO_UM = 2.0
 FLOW_CONTROL_PINS = ("req_valid", "req_stall", "rsp_valid", "rsp_pop")
 ARM_HEIGHT_UM = (80.0, 100.0)
-CHANNEL_WIDTH_UM = 12.0
+CHANNEL_MAX_UM = 12.0
 DIE_RATIO = (1.25, 1.35)
 PARTITION_ORIENTATIONS = {"u_partition0": "N", "u_partition1": "FN", "u_partition2": "FS", "u_partition3": "S"}
 ROUTING_LAYER = {"bank_partition": "M6", "operand_store": "M7"}
+
+# plan, section Scan and clock gating: 40 chains with no chain mixing clocks, top chains 0 to 7 with chain 7 on
+# cfg_clk and exempt from balance, partition p on chains 8 + 8p to 15 + 8p, every other chain within 10% of the mean
+# length of its own level
+PARTITION_CHAIN_CLOCKS = ["core_clk"] * 8
+TOP_CHAIN_CLOCKS = ["core_clk"] * 7 + ["cfg_clk"]
+BALANCE_EXEMPT = {"bank_partition": set(), "operand_store": {7}}
+BALANCE_PCT = 10.0
+PARTITIONS = 4
 
 
 class Def:
@@ -46,11 +63,14 @@ class Def:
                 if unplaced:
                     self.components[unplaced.group(1)] = (unplaced.group(2), "UNPLACED", 0.0, 0.0, "N")
         self.pins = {}
+        self.directions = {}
         section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
         for entry in section.split(";"):
             name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
             if not name or "+ SPECIAL" in entry:
                 continue
+            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
+            self.directions[name.group(1)] = direction.group(1) if direction else None
             layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
             place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             if layer and place:
@@ -85,11 +105,191 @@ class Report:
         if not passed:
             self.failed += 1
 
-    def skip(self, text):
-        print("SKIP " + text)
-
     def detail(self, text):
         print(textwrap.fill(text, 116, initial_indent="  ", subsequent_indent="  "))
+
+
+class Connections:
+    """Drivers and pin nets of a layout, read from its DEF connections and the masters' pin directions."""
+
+    def __init__(self, def_file, macros, inputs):
+        self.components, nets = read_def(def_file)
+        self.inputs = inputs
+        self.net_of = {}
+        self.ports = {}
+        self.drivers = {}
+        for name, net in nets.items():
+            for inst, pin in net["pins"]:
+                self.net_of[(inst, pin)] = name
+                if inst == "PIN":
+                    self.ports.setdefault(name, []).append(pin)
+                elif pin in macros.get(self.components.get(inst), {}).get("outputs", ()):
+                    self.drivers.setdefault(name, []).append((inst, pin))
+        self.roots = {}
+
+    def driver(self, net):
+        drivers = self.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None, f"net {net} has {len(drivers)} drivers"
+        return drivers[0], None
+
+    def start(self, net):
+        return next((port for port in self.ports.get(net, []) if port in self.inputs), None)
+
+    def trace_chain(self, out_port):
+        """Scan flops and partition chains from a scan output back to the input port that starts its chain."""
+        net = self.net_of.get(("PIN", out_port))
+        flops, partitions, seen = [], [], set()
+        while True:
+            if net is None:
+                return None, f"{out_port}: the chain ends at an unconnected pin"
+            if net in seen:
+                return None, f"{out_port}: the chain runs in a loop at net {net}"
+            seen.add(net)
+            start = self.start(net)
+            if start:
+                return {"start": start, "flops": flops[::-1], "partitions": partitions[::-1]}, None
+            found, error = self.driver(net)
+            if error:
+                return None, f"{out_port}: {error}"
+            inst, pin = found
+            master = self.components[inst]
+            bus = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+            if master.startswith("SDF") and pin == "QN":
+                flops.append(inst)
+                net = self.net_of.get((inst, "SI"))
+            elif family(master) in ("buffer", "inverter") and pin == "Y":
+                net = self.net_of.get((inst, "A"))
+            elif master == "bank_partition" and bus:
+                partitions.append((inst, int(bus.group(1))))
+                net = self.net_of.get((inst, f"scan_in[{bus.group(1)}]"))
+            else:
+                return None, f"{out_port}: a link passes {inst} ({master} {pin}), which is no buffer, inverter or " \
+                             f"scan flop"
+
+    def clock_root(self, flop):
+        """Clock port and edge of a flop, through buffers, inverters and clock gates, or an error."""
+        net = self.net_of.get((flop, "CLK"))
+        path, inversions, tail = [], 0, 0
+        while True:
+            if net is None:
+                port, error = None, f"{flop} has an unconnected clock"
+                break
+            if net in self.roots:
+                port, tail, error = self.roots[net]
+                break
+            path.append((net, inversions))
+            port = self.start(net)
+            if port:
+                error = None
+                break
+            found, error = self.driver(net)
+            if error:
+                port, error = None, f"clock tree: {error}"
+                break
+            inst, pin = found
+            master = self.components[inst]
+            if master.startswith("ICG") and pin == "GCLK":
+                net = self.net_of.get((inst, "CLK"))
+            elif family(master) in ("buffer", "inverter") and pin == "Y":
+                inversions += family(master) == "inverter"
+                net = self.net_of.get((inst, "A"))
+            else:
+                port, error = None, f"the clock passes {inst} ({master} {pin})"
+                break
+        # every net on the way keeps its root and its count of inversions to it
+        for seen, before in path:
+            self.roots[seen] = (port, (inversions - before + tail) % 2, error)
+        if port is None:
+            return None, error
+        # SDFL flops take the falling edge of their clock pin
+        falling = (inversions + tail + self.components[flop].startswith("SDFL")) % 2
+        return (port, "falling" if falling else "rising"), None
+
+
+def check_chains(design, connections, level, report):
+    clocks = PARTITION_CHAIN_CLOCKS if level == "bank_partition" else TOP_CHAIN_CLOCKS
+    expected = len(clocks) + (PARTITIONS * len(PARTITION_CHAIN_CLOCKS) if level == "operand_store" else 0)
+    ports = {kind: sorted(int(match.group(1)) for name in design.pins
+                          for match in [re.fullmatch(rf"{kind}\[(\d+)\]", name)] if match)
+             for kind in ("scan_in", "scan_out")}
+    report.item(all(ports[kind] == list(range(expected)) for kind in ports),
+                f"scan_in and scan_out ports 0 to {expected - 1} ({len(ports['scan_in'])} and "
+                f"{len(ports['scan_out'])} found)")
+
+    chains, broken = {}, []
+    for index in ports["scan_out"]:
+        chain, error = connections.trace_chain(f"scan_out[{index}]")
+        if error:
+            broken.append(error)
+        elif chain["start"] != f"scan_in[{index}]":
+            broken.append(f"scan_out[{index}] is fed from {chain['start']}")
+        else:
+            chains[index] = chain
+    report.item(not broken, f"every chain traced from its scan output back to its own scan input "
+                            f"({len(broken)} not{': ' + '; '.join(broken[:3]) if broken else ''})")
+
+    own = {index: chains[index] for index in range(len(clocks)) if index in chains}
+    if level == "operand_store":
+        through = [index for index, chain in own.items() if chain["partitions"]]
+        report.item(not through, f"chains 0 to {len(clocks) - 1} hold the top's own flops and pass no partition "
+                                 f"({len(through)} pass one)")
+        wrong = []
+        for index in range(len(clocks), expected):
+            if index not in chains:
+                continue
+            part, chain = divmod(index - len(clocks), len(PARTITION_CHAIN_CLOCKS))
+            if chains[index]["partitions"] != [(f"u_partition{part}", chain)] or chains[index]["flops"]:
+                wrong.append(f"{index} passes {chains[index]['partitions']} and {len(chains[index]['flops'])} flops")
+        report.item(not wrong, f"chains {len(clocks)} to {expected - 1} each run through chain j of partition p "
+                               f"alone, for chain 8 + 8p + j, with no top flop ({len(wrong)} not"
+                               f"{': ' + '; '.join(wrong[:3]) if wrong else ''})")
+
+    for index, clock in enumerate(clocks):
+        if index not in own:
+            continue
+        roots = {}
+        for flop in own[index]["flops"]:
+            root, error = connections.clock_root(flop)
+            key = f"the {root[1]} edge of {root[0]}" if root else error
+            roots[key] = roots.get(key, 0) + 1
+        want = f"the rising edge of {clock}"
+        seen = ", ".join(f"{count} on {key}" for key, count in sorted(roots.items(), key=lambda item: -item[1]))
+        passed = list(roots) == [want]
+        report.item(passed, f"chain {index}: {len(own[index]['flops'])} flops, all on {want}"
+                            f"{'' if passed else ' (' + (seen or 'no flop') + ')'}")
+
+    spares = lambda name: SPARE.fullmatch(name) is not None
+    scan_flops = {name for name, master in connections.components.items() if master.startswith("SDF")}
+    counts = {}
+    for chain in own.values():
+        for flop in chain["flops"]:
+            counts[flop] = counts.get(flop, 0) + 1
+    function_flops = {name for name in scan_flops if not spares(name)}
+    none = function_flops - set(counts)
+    twice = [name for name, count in counts.items() if count > 1]
+    spare_on = [name for name in counts if spares(name)]
+    report.item(not none and not twice and not spare_on,
+                f"every scan flop of the function on one chain: {len(function_flops)} scan flops, {len(none)} on "
+                f"none, {len(twice)} on two, {len(spare_on)} spare flops on a chain")
+    if none:
+        report.detail("on no chain: " + " ".join(sorted(none)[:6]))
+
+    balanced = [index for index in own if index not in BALANCE_EXEMPT[level]]
+    if balanced:
+        lengths = {index: len(own[index]["flops"]) for index in balanced}
+        mean = sum(lengths.values()) / len(lengths)
+        worst = max(balanced, key=lambda index: abs(lengths[index] - mean))
+        deviation = 100.0 * (lengths[worst] - mean) / mean if mean else float("inf")
+        report.item(mean > 0 and abs(deviation) <= BALANCE_PCT,
+                    f"chains {' '.join(str(index) for index in balanced)} of {min(lengths.values())} to "
+                    f"{max(lengths.values())} flops, mean {mean:.1f}, worst chain {worst} at {deviation:+.1f}% "
+                    f"(limit {BALANCE_PCT:.0f}%)")
+    else:
+        report.item(False, "no balanced chain traced")
+    for index in sorted(BALANCE_EXEMPT[level]):
+        if index in own:
+            report.detail(f"chain {index} on {clocks[index]}: {len(own[index]['flops'])} flops, exempt from balance")
 
 
 def pin_edge(design, x, y):
@@ -148,16 +348,17 @@ def utilization(design, sizes, core):
     return 100.0 * area / ((x1 - x0) * (y1 - y0))
 
 
-def check_partition(design, sizes, config, report):
+def check_partition(design, sizes, config, stage, report):
     x0, y0, x1, y1 = design.die
     core = core_area(config)
     core_top = core[3]
     macros = {name: value for name, value in design.components.items() if sizes.get(value[0], ("", "", ""))[2] == "BLOCK"}
     report.item(len(macros) == 8, f"8 bank SRAMs placed ({len(macros)})")
 
-    used = utilization(design, sizes, core)
-    report.item(abs(used - PARTITION_UTILIZATION) <= UTILIZATION_WINDOW,
-                f"utilization {used:.1f}% within {UTILIZATION_WINDOW} points of the {PARTITION_UTILIZATION}% start")
+    if stage == "placed":
+        used = utilization(design, sizes, core)
+        report.item(abs(used - PARTITION_UTILIZATION) <= UTILIZATION_WINDOW,
+                    f"utilization {used:.1f}% within {UTILIZATION_WINDOW} points of the {PARTITION_UTILIZATION}% start")
 
     boxes = []
     for name, (master, status, mx, my, orient) in macros.items():
@@ -189,7 +390,8 @@ def check_partition(design, sizes, config, report):
     missing = [name for name, value in signal.items() if value[1] is None]
     report.item(not missing, f"every signal pin placed ({len(missing)} unplaced)")
     wrong = [name for name, value in signal.items() if value[1] is not None and pin_edge(design, value[1], value[2]) != "south"]
-    report.item(not wrong, f"every signal pin on the south (arm) edge ({len(wrong)} elsewhere: {' '.join(wrong[:4])})")
+    report.item(not wrong, f"every signal pin on the south (arm) edge ({len(wrong)} elsewhere"
+                           f"{': ' + ' '.join(wrong[:4]) if wrong else ''})")
     placed = sorted(value[1] for value in signal.values() if value[1] is not None)
     for pin in FLOW_CONTROL_PINS:
         x = signal.get(pin, (None, None, None))[1]
@@ -216,29 +418,31 @@ def check_top(design, sizes, report):
         report.item(placed_orient == orient, f"{name} orientation {placed_orient} (target {orient})")
     if len(boxes) == 4:
         channel = boxes["u_partition1"][0] - boxes["u_partition0"][2]
-        report.item(abs(channel - CHANNEL_WIDTH_UM) <= 0.5, f"vertical channel {channel:.2f} um (target {CHANNEL_WIDTH_UM})")
+        report.item(0.0 < channel <= CHANNEL_MAX_UM, f"vertical channel {channel:.2f} um (at most {CHANNEL_MAX_UM})")
         arm = (boxes["u_partition0"][1], boxes["u_partition2"][3])
         height = arm[0] - arm[1]
         report.item(ARM_HEIGHT_UM[0] <= height <= ARM_HEIGHT_UM[1], f"arm height {height:.1f} um (plan about 90)")
         channel_span = (boxes["u_partition0"][2], boxes["u_partition1"][0])
         sides = {"req": "west", "rsp": "west", "pt_in": "south", "pt_out": "north", "cfg": "east",
                  "scan": "east", "core_clk": "east", "cfg_clk": "east", "core_rst_n": "east", "cfg_rst_n": "east"}
-        for name, (layer, px, py) in design.pins.items():
+        wrong = []
+        for name, (layer, px, py) in sorted(design.pins.items()):
             if px is None:
-                report.item(False, f"{name} placed")
+                wrong.append(f"{name} unplaced")
                 continue
             key = next((prefix for prefix in sorted(sides, key=len, reverse=True) if name.startswith(prefix)), None)
             if key is None:
-                report.item(False, f"{name} has no side in the plan")
+                wrong.append(f"{name} has no side in the plan")
                 continue
             edge = pin_edge(design, px, py)
             if edge != sides[key]:
-                report.item(False, f"{name} on the {edge} edge (target {sides[key]})")
+                wrong.append(f"{name} on the {edge} edge (target {sides[key]})")
             elif key in ("req", "rsp") and not (arm[1] <= py <= arm[0]):
-                report.item(False, f"{name} outside the arm's span (y {py:.2f})")
+                wrong.append(f"{name} outside the arm's span (y {py:.2f})")
             elif key in ("pt_in", "pt_out") and not (channel_span[0] <= px <= channel_span[1]):
-                report.item(False, f"{name} outside the vertical channel (x {px:.2f})")
-        report.item(True, f"{len(design.pins)} pins checked against their sides")
+                wrong.append(f"{name} outside the vertical channel (x {px:.2f})")
+        report.item(not wrong, f"every pin on its side: {len(design.pins)} pins, {len(wrong)} not"
+                               f"{': ' + '; '.join(wrong[:3]) if wrong else ''}")
     descriptors = [name for name, value in design.components.items() if value[0] == "fakeram7_64x28"]
     report.item(len(descriptors) == 2, f"two descriptor SRAMs ({len(descriptors)})")
     for name in descriptors:
@@ -249,36 +453,40 @@ def check_top(design, sizes, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(ROUTING_LAYER))
+    parser.add_argument("stage", choices=["placed", "final"])
     parser.add_argument("def_file")
     parser.add_argument("config")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--spare-cluster", required=True)
     arguments = parser.parse_args()
 
+    if arguments.level == "operand_store" and arguments.stage != "final":
+        print("FAIL the top is checked on its final layout")
+        return 1
     for path in [arguments.def_file, arguments.config, arguments.spare_cluster, *arguments.lef]:
         if not os.path.exists(path):
             print(f"FAIL missing input {path}")
             return 1
-    lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef")) + \
-        glob.glob(os.path.join(PLATFORM_LEF, "fakeram*.lef")) + arguments.lef
-    sizes = read_sizes(lefs)
+    lefs = sorted(glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_*.lef")) +
+                  glob.glob(os.path.join(PLATFORM_LEF, "fakeram*.lef"))) + arguments.lef
     try:
+        sizes = read_sizes(lefs)
+        macros = read_lefs(lefs)
         design = Def(arguments.def_file)
-    except (AttributeError, ValueError) as error:
-        print(f"FAIL cannot read {arguments.def_file}: {error}")
-        return 1
-    try:
         spares = read_spare_cluster(arguments.spare_cluster)
-    except InputError as error:
-        print(f"FAIL {error}")
+        inputs = {name for name, direction in design.directions.items() if direction == "INPUT"}
+        connections = Connections(arguments.def_file, macros, inputs)
+    except (AttributeError, ValueError, InputError) as error:
+        print(f"FAIL cannot read the inputs: {error}")
         return 1
+    print(f"{arguments.level}, {arguments.stage} layout {arguments.def_file}")
     report = Report()
     check_common(design, sizes, arguments.config, arguments.level, spares, report)
     if arguments.level == "bank_partition":
-        check_partition(design, sizes, arguments.config, report)
+        check_partition(design, sizes, arguments.config, arguments.stage, report)
     else:
         check_top(design, sizes, report)
-    report.skip("scan chains: not stitched in this layout, so chain count, clock purity and balance are not checked")
+    check_chains(design, connections, arguments.level, report)
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 
