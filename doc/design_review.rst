@@ -120,8 +120,10 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
    * - S1
      - A core reset during a control read could let the cfg side acknowledge read data that the reset had cleared.
      - high
-     - The core's read-data register has no reset and loads only when an access is performed. A completed access
-       may be acknowledged as core reset begins.
+     - The core's read-data register has no reset and loads only when an access is performed. An access whose
+       acknowledge the cfg side sees before the core reset is acknowledged with the data read before the reset;
+       any other is performed again after the reset and acknowledged then (*Operand store interface*, section
+       Control access and reset).
      - testbench run resets, a core reset in each cycle of a control read, passes
    * - S2
      - The top's IR-drop check has no load for the four partitions, because the specification's limits for the top

@@ -286,7 +286,8 @@ Clocks and modes
 ================
 
 ``core_clk`` (833 ps, or 1.0 ns for the 1.0 GHz grade) and ``cfg_clk`` (8.0 ns) are asynchronous to each other,
-and both must run during a reset. In the functional mode ``func`` the scan enable ``scan_en`` is held at 0. In the
+and both must run during a reset. Outside a reset either clock may stop and restart, and the store resumes where it
+stopped. In the functional mode ``func`` the scan enable ``scan_en`` is held at 0. In the
 scan shift mode ``shift`` it is held at 1 and both clocks run at 10 ns.
 
 ``core_clk`` enters at its pin on the east edge. The top's tree drives the top's flops, the pass-through stations,

@@ -280,11 +280,15 @@ The control port is a four-phase handshake on ``cfg_clk``.
 #. The store lowers ``cfg_ack`` once the crossing to the core is idle again.
 #. The fields may change only while ``cfg_req`` and ``cfg_ack`` are both 0, and the next access starts only then.
 
-``cfg_ack`` rises a few ``cfg_clk`` periods after ``cfg_req``, with no fixed count, because the access crosses to
-``core_clk`` and back through two-stage synchronizers. ``cfg_ack`` and ``cfg_rdata`` are registered.
-``cfg_rdata`` holds the data of the last read, a write leaves it unchanged, and cfg reset sets it to 0. Every access
-is acknowledged, including writes that are ignored. A descriptor write takes the descriptor SRAM for one core cycle,
-in which ``req_ready`` is low.
+The access crosses to ``core_clk`` and back through two-stage synchronizers. At the rated clocks and without a
+reset, ``cfg_ack`` rises at the 3rd ``cfg_clk`` edge after the edge that first samples ``cfg_req`` high, and falls at
+the 3rd after the edge that first samples it low. Each is one edge later when the acknowledge's first synchronizer
+stage goes metastable. An access held through a reset is acknowledged within 9 ``cfg_clk`` periods after the later
+reset port rises. ``cfg_ack`` and ``cfg_rdata`` are registered. ``cfg_rdata`` holds the data of the last read, a
+write leaves it unchanged, and cfg reset sets it to 0. Every access is acknowledged, including writes that are
+ignored. A descriptor write takes the descriptor SRAM for one core cycle, in which ``req_ready`` is low. It is
+performed also while the store holds a request: its cycle of ``req_ready`` low then falls inside the hold, and the
+held request keeps the descriptor it read at its E1.
 
 Control registers
 -----------------
@@ -399,8 +403,8 @@ Error status
 
 The error status records the warp and tag of the first request, in acceptance order, with at least one error lane
 since the last clear or core reset. Later errors leave it unchanged. It is recorded at the request's address stage
-(E2 when the store is not holding). A write to 0x02 clears it, and an error recorded at the same core edge as the
-clear is kept.
+(the edge at which the dispatch register takes the request, E2 when the store is not holding). A write to 0x02
+clears it, and an error at the same core edge as the clear is recorded and kept, also when the status was valid.
 
 Seen from the ports, an error of a request answered before ``cfg_req`` rose for the clearing write is cleared.
 After the clear, the first request accepted after ``cfg_ack`` rose with an error lane is recorded, unless a request
@@ -563,12 +567,14 @@ With both resets together each has the effects above, and the control port start
      - minimum length
      - reason
    * - ``core_rst_n``
-     - 5 ``cfg_clk`` periods (40 ns, 40 ``core_clk`` periods)
+     - 5 ``cfg_clk`` periods (40 ns)
      - The cfg side must see the core reset and lower its request level, and the low level must reach the core
-       before the core leaves reset, or the core performs the last access again. At worst this takes 38 ns: 3 ns
-       through the core synchronizer, 24 ns into ``cfg_clk`` with a metastable first stage, 8 ns to the edge that
-       lowers the level and 3 ns back into the core. The core leaves reset at least 2 ns after the port rises, so
-       36 ns are needed. Three periods (24 ns) are too short.
+       before the core leaves reset, or the core performs an acknowledged access again. At worst this takes 4
+       ``cfg_clk`` and 6 ``core_clk`` periods: 3 ``core_clk`` periods through the core synchronizer, 3 ``cfg_clk``
+       periods into ``cfg_clk`` with a metastable first stage, one to the edge that lowers the level and 3
+       ``core_clk`` periods back into the core. The core leaves reset at least 2 ``core_clk`` periods after the
+       port rises, so 4 ``cfg_clk`` and 4 ``core_clk`` periods are needed: 36 ns at 1.0 ns and 35.3 ns at 833 ps.
+       Three ``cfg_clk`` periods (24 ns) are too short.
    * - ``cfg_rst_n``
      - 3 ``cfg_clk`` periods (24 ns)
      - The low level must be present at two ``cfg_clk`` edges, so that the synchronizer takes it even when its
@@ -597,16 +603,31 @@ synchronizer stage goes metastable:
    * - first request can be accepted
      - at the 4th
 
+Cfg reset timing
+----------------
+
+``cfg_ack`` and ``cfg_rdata`` are cleared at the 3rd ``cfg_clk`` edge after ``cfg_rst_n`` falls, one edge later
+when the first synchronizer stage goes metastable. At the edges before, the port runs on, and an access may still be
+acknowledged there, even after the host has lowered ``cfg_req``. Once ``cfg_rst_n`` is low, the host may lower
+``cfg_req`` at any time.
+
 Control access and reset
 ------------------------
 
 * The cfg side starts an access only when neither reset is seen, and the core performs one only when it is out of
-  reset and does not see the cfg reset. ``cfg_ack`` never rises for an access that the core has not completed.
-* An access that the core completed is acknowledged even if core reset has begun since, and ``cfg_ack`` then stays
-  high until ``cfg_req`` falls, through the core reset. A read acknowledged this way returns the data read before
-  the reset, because the core's read-data register has no reset.
-* An access that the core had not completed when core reset began is carried out once both resets have ended, while
-  the host still holds ``cfg_req`` and the fields. Any effect it had before the reset is cleared by the reset.
+  reset and does not see the cfg reset. ``cfg_ack`` never rises for an access that the core has not performed.
+* An access is completed when the cfg side sees its acknowledge before it sees the core reset. This is certain when
+  the core performed the access at least one ``cfg_clk`` period before ``core_rst_n`` fell. A completed access is
+  acknowledged even if core reset has begun since, and ``cfg_ack`` then stays high until ``cfg_req`` falls, through
+  the core reset. A read acknowledged this way returns the data read before the reset, because the core's
+  read-data register has no reset.
+* An access that the core performed later, or after ``core_rst_n`` fell, or not before the reset, may instead be
+  performed again once both resets have ended, while the host still holds ``cfg_req`` and the fields, and
+  acknowledged then. Its first performance is cleared by the reset like any other state, but a descriptor write
+  still had its cycle of ``req_ready`` low.
+* The host gets exactly one acknowledge, for an outcome that is one order of events: the access before the reset
+  and cleared by it, or the access after the reset. No acknowledged access is performed again, and every register
+  write gives the same state when performed twice.
 * A completed write is subject to a later core reset like any other state. A descriptor stays in its SRAM, but the
   warp is unloaded until its descriptor is written again.
 * A cfg reset ends an access in flight, which may or may not have been performed in the core. If the host still
