@@ -417,8 +417,11 @@ def check_top(design, sizes, report):
         boxes[name] = (px, py, px + width, py + height)
         report.item(placed_orient == orient, f"{name} orientation {placed_orient} (target {orient})")
     if len(boxes) == 4:
-        channel = boxes["u_partition1"][0] - boxes["u_partition0"][2]
-        report.item(0.0 < channel <= CHANNEL_MAX_UM, f"vertical channel {channel:.2f} um (at most {CHANNEL_MAX_UM})")
+        channels = (boxes["u_partition1"][0] - boxes["u_partition0"][2],
+                    boxes["u_partition3"][0] - boxes["u_partition2"][2])
+        report.item(all(0.0 < channel <= CHANNEL_MAX_UM for channel in channels),
+                    f"vertical channel {channels[0]:.2f} um north and {channels[1]:.2f} um south of the arm "
+                    f"(at most {CHANNEL_MAX_UM})")
         arm = (boxes["u_partition0"][1], boxes["u_partition2"][3])
         height = arm[0] - arm[1]
         report.item(ARM_HEIGHT_UM[0] <= height <= ARM_HEIGHT_UM[1], f"arm height {height:.1f} um (plan about 90)")

@@ -259,7 +259,10 @@ def top_cases(folder):
     def channel(layout):
         for name in ("u_partition1", "u_partition3"):
             layout.shift(name, 0.53)
-    cases.append(("a vertical channel of 12.5 um", r"FAIL vertical channel 12\.50 um", channel))
+    cases.append(("a vertical channel of 12.5 um", r"FAIL vertical channel 12\.50 um north and 12\.50 um south",
+                  channel))
+    cases.append(("a vertical channel of 12.5 um south of the arm only", r"FAIL vertical channel 11\.97 um north and "
+                  r"12\.50 um south", lambda layout: layout.shift("u_partition3", 0.53)))
     cases.append(("req_valid on the north edge", r"FAIL every pin on its side: .* req_valid on the north edge",
                   lambda layout: layout.move_pin("req_valid", x=100.0, y=top)))
 
