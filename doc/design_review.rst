@@ -77,8 +77,9 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - medium
      - The ``cfg_clk`` chain is exempt. The other seven top chains and each partition's eight are balanced against
        their own mean.
-     - the partition's eight chains lie within 1,023 to 1,024 flops (R5), the top's seven ``core_clk`` chains
-       hold 809 flops each and its ``cfg_clk`` chain 79 (R9); all 40 pass the shift simulation (closed)
+     - the floorplan check traces the chains in the layouts (run R37, release 1.4's layouts): the partition's
+       eight hold 1,023 to 1,024 flops placed and 1,006 to 1,040 final, the top's seven ``core_clk`` chains 819
+       each and its ``cfg_clk`` chain 83, each on one clock and edge; all 40 pass the shift simulation (closed)
    * - R8
      - A 145 um west pin field put about 515 pins on each side of an 80 um arm against the west partitions, which
        block M1 to M6, while M7 runs only north-south.
@@ -93,7 +94,8 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - Pass-through pins lie in the vertical channels on M3, M5 and M7. The arm is sized at about 27 wires per um,
        about 90 um, and the die at about 377 x 290 um.
      - top global route (R4, R7): about 2,750 wires at the busiest cut, 57% of the free tracks; the floorplan
-       check holds pin sides and arm height
+       check on the top's final layout holds pin sides, arm height and both vertical channels (run R37: 2,990
+       pins on their sides, arm 90.2 um, channels 11.97 um), passes
    * - R10
      - The kit's 256x64 model ORs a write into the old word, the 64x28 model is empty, and both drive X without chip
        enable, which an unmasked crossbar spreads into other lanes.
@@ -361,5 +363,7 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - Spare flops and gates are outside the full-scan count, and the scan checks list them. Bringing a spare flop
        into service moves its gate's test enable and its scan enable to ``scan_en`` and stitches its scan input
        into a chain of its own clock within the 10% balance (plan, section Scan under Revision 1.4).
-     - the scan shift simulation and the floorplan check's scan items on the closing build (run R35: 8 chains in the partition and 40 flat shifted, spare flops and gates listed outside full scan), passes
+     - the scan shift simulation on the closing build (run R35: 8 chains in the partition and 40 flat shifted),
+       and the floorplan check's scan items on both final layouts (run R37: every scan flop of the function on
+       one chain, no spare flop on a chain, spare flops and gates listed outside full scan), pass
 

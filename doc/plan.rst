@@ -295,7 +295,8 @@ Scan and clock gating
 The design has full scan in 40 chains with no chain mixing clocks. Top chains are 0 to 7, of which chain 7 holds
 the ``cfg_clk`` flops (under 100) and is exempt from balance. Partition p has chains 8 + 8p to 15 + 8p. The other
 seven top chains, and the eight of each partition, lie within 10% of their own mean length. The RTL ties
-``scan_out`` low and the chains are stitched in the layout. Pipeline registers, queue entries and FIFO entries are
+``scan_out`` low and the chains are stitched in the layout. The floorplan check traces each chain and each chain
+flop's clock in the layout and holds these rules on the placed partition and on both final layouts. Pipeline registers, queue entries and FIFO entries are
 clock-gated by their load enables through ``clock_gate``, whose test enable is ``scan_en``, and so is each bank
 SRAM by its chip enable. The pass-through valid flops are not gated.
 
