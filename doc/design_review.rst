@@ -77,7 +77,7 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - medium
      - The ``cfg_clk`` chain is exempt. The other seven top chains and each partition's eight are balanced against
        their own mean.
-     - the floorplan check traces the chains in the layouts (run R37, release 1.4's layouts): the partition's
+     - the floorplan check traces the chains in the layouts (runs R37 and R38, release 1.4's layouts): the partition's
        eight hold 1,023 to 1,024 flops placed and 1,006 to 1,040 final, the top's seven ``core_clk`` chains 819
        each and its ``cfg_clk`` chain 83, each on one clock and edge; all 40 pass the shift simulation (closed)
    * - R8
@@ -94,7 +94,7 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
      - Pass-through pins lie in the vertical channels on M3, M5 and M7. The arm is sized at about 27 wires per um,
        about 90 um, and the die at about 377 x 290 um.
      - top global route (R4, R7): about 2,750 wires at the busiest cut, 57% of the free tracks; the floorplan
-       check on the top's final layout holds pin sides, arm height and both vertical channels (run R37: 2,990
+       check on the top's final layout holds pin sides, arm height and both vertical channels (runs R37 and R38: 2,990
        pins on their sides, arm 90.2 um, channels 11.97 um), passes
    * - R10
      - The kit's 256x64 model ORs a write into the old word, the 64x28 model is empty, and both drive X without chip
@@ -364,6 +364,6 @@ or run and says whether it passes; the runs are recorded in ``runs/``.
        into service moves its gate's test enable and its scan enable to ``scan_en`` and stitches its scan input
        into a chain of its own clock within the 10% balance (plan, section Scan under Revision 1.4).
      - the scan shift simulation on the closing build (run R35: 8 chains in the partition and 40 flat shifted),
-       and the floorplan check's scan items on both final layouts (run R37: every scan flop of the function on
+       and the floorplan check's scan items on both final layouts (runs R37 and R38: every scan flop of the function on
        one chain, no spare flop on a chain, spare flops and gates listed outside full scan), pass
 

@@ -423,6 +423,17 @@ run did not reach or did not measure the figure. Every run is recorded in its ow
      - -
      - 31,392, 31,289
      - -
+   * - R38
+     - both
+     - closing build at d9ceccd, one uninterrupted ``make signoff`` in a fresh clone with the restored floorplan
+       and scan checks; SIGNOFF PASS at both levels, release 1.4's layouts
+     - +21.2, +2.4
+     - 0
+     - +5.6, +5.8
+     - -
+     - 0
+     - 31,392, 31,289
+     - 5,596, 4,521
 
 Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``r3_top_congestion.rst``, R4
 ``r4_top_paired_merge.rst``, R5 ``r5_partition_to_gds.rst``, R6 ``r6_function_signoff.rst``, R7
@@ -434,7 +445,7 @@ Records: R1 ``r1_first_synthesis.rst``, R2 ``r2_partition_placement.rst``, R3 ``
 ``r24_counters_closing.rst``, R26 ``r26_recovery_causes.rst``, R27 ``r27_recovery_builds.rst``, R28 and R29
 ``r28_closing.rst``, R30 ``r30_period_shortfall.rst``, R31
 ``r31_speed_grade_builds.rst``, R32 and R33 ``r32_closing.rst``, R34 ``r34_spare_builds.rst``, R35 and R36 ``r35_closing.rst``, R37
-``r37_floorplan_checks.rst``. The project's own checks on the routed layouts are recorded in
+``r37_floorplan_checks.rst``, R38 ``r38_closing.rst``. The project's own checks on the routed layouts are recorded in
 ``scan_shift.rst``, ``flat_timing.rst``, ``cell_shares.rst`` and ``cell_classes.rst``, the control checks at the
 core period and the bank SRAM clock gate check in ``control_checks.rst``, and the spare cell checks in
 ``spare_checks.rst``. Pictures of the runs are in
