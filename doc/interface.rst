@@ -621,10 +621,11 @@ Control access and reset
   acknowledged even if core reset has begun since, and ``cfg_ack`` then stays high until ``cfg_req`` falls, through
   the core reset. A read acknowledged this way returns the data read before the reset, because the core's
   read-data register has no reset.
-* An access that the core performed later, or after ``core_rst_n`` fell, or not before the reset, may instead be
-  performed again once both resets have ended, while the host still holds ``cfg_req`` and the fields, and
-  acknowledged then. Its first performance is cleared by the reset like any other state, but a descriptor write
-  still had its cycle of ``req_ready`` low.
+* An access that the core performed later, or after ``core_rst_n`` fell, may instead be performed again once both
+  resets have ended, and acknowledged then. Its first performance is cleared by the reset like any other state,
+  but a descriptor write still had its cycle of ``req_ready`` low. An access that the core had not performed when
+  core reset began is performed once both resets have ended. Either happens while the host still holds
+  ``cfg_req`` and the fields.
 * The host gets exactly one acknowledge, for an outcome that is one order of events: the access before the reset
   and cleared by it, or the access after the reset. No acknowledged access is performed again, and every register
   write gives the same state when performed twice.
